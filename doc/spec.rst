@@ -313,8 +313,11 @@ so a ``SHIFT`` write never changes a frame already started.
 
 ``FRAME_DELAY`` and the history delays should be changed while no sample is
 in flight (between the acceptance of a sample and the start of its frame).
-A change with samples in flight can start frames early, late or not at
-all (counted in ``FRAME_OVERLAP``), until the delay line has emptied.
+A change with samples in flight can start frames early or late, start a
+sample's frame twice, or skip it, until the delay line has emptied. Only a
+start that the overlap rule of section 7.1 blocks is counted (in
+``FRAME_OVERLAP``). A frame starts at edge h when a sample was accepted at
+edge h − 1 − D, with D as it stands after edge h − 1.
 
 6 History
 =========
@@ -337,8 +340,8 @@ accepted at an edge up to h − 1 (or h + 1 for antenna 1). If that address
 has not been written since reset, the result is zero (the fill mask). A
 read at delay d therefore returns sample n − d, provided that fewer than
 256 − d samples were accepted after n by the read. At frame delay D,
-up to ⌈(D + 2)/4⌉ samples can be accepted after n before antenna 1's read,
-so delays d ≤ 255 − ⌈(D + 2)/4⌉ return sample n − d. A larger delay returns
+up to ⌊(D + 2)/4⌋ samples can be accepted after n before antenna 1's read,
+so delays d ≤ 255 − ⌊(D + 2)/4⌋ return sample n − d. A larger delay returns
 a newer sample that has reused the address. Delays up to 255 hold for
 D ≤ 1. This limit comes from the history depth and is listed in the
 project's open items.
@@ -563,6 +566,13 @@ first sample with new coefficients is exactly sample F + 64 whatever the
 gaps between samples. The next update's snapshot request stands from the
 same frame, so update intervals are 64 samples.
 
+The request stands only while the tracker is enabled (``TRK_CTRL`` bit 0
+as it stands after edge h − 1) and idle: the initialization is over, no
+snapshot is outstanding, and no commit is pending unless this frame
+carries it. Clearing the enable bit stops new snapshots only, so an update
+already started still commits. Frames are counted as they are run, so a
+start that the overlap rule blocks does not count towards F + 64.
+
 10.5 Initialization
 -------------------
 
@@ -576,7 +586,13 @@ the first frame that starts after the initialization's start
 coefficients as that slot reaches the filter. The first snapshot is taken
 from the first frame that starts at h ≥ t_i + 64, so it always uses
 cleared coefficients. A frame that starts at edge t_i still sees the
-tracker's requests as they stood before the command.
+tracker's requests as they stood before the command, so a commit that it
+carries is still written and the clear follows in the next frame. After an
+initialization the source order restarts at source 0. A command at the
+edge that brings a snapshot's residual counts that snapshot as abandoned
+and cancels its update. ``RECURSION_CYCLES`` is written at the update's
+start edge plus the recursion length. Reset clears it, and an
+initialization leaves it unchanged.
 
 11 Scan
 =======
