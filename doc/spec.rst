@@ -270,7 +270,8 @@ samples. The packet fields are:
    [63:32]  DATA     Write data
    ======== ======== =========================================
 
-All other bits are ignored.
+All other bits are ignored, as are the bits of ADDR and DATA that a
+request does not use. A word with ``tx_valid`` = 0 is ignored.
 
 5.3 Registers
 -------------
@@ -477,8 +478,8 @@ rest is zero.
 The counters are 16 bits wide, saturate at 0xFFFF and are cleared by reset
 only. Each counter changes at a fixed edge: ``TX_DROPPED`` at t + 1 for
 the word at t, ``RDBK_DROPPED`` at t_c + 1, ``FRAME_OVERLAP`` at the frame's
-would-be start edge, ``RX_UNPAIRED``, ``FRAME_UNPAIRED`` and
-``SNAP_ABANDONED`` at edge h + 13, and ``UPDATES`` at the start edge h
+would-be start edge, ``RX_UNPAIRED`` at r + 1 for a receive word taken at
+edge r, ``FRAME_UNPAIRED`` and ``SNAP_ABANDONED`` at edge h + 13, and ``UPDATES`` at the start edge h
 of the frame that carries the commit. ``RECURSION_CYCLES`` holds the length of the last covariance
 recursion in cycles (section 10.3).
 
@@ -495,7 +496,7 @@ read address to the edge that loads the output port register.
    ========================== ========== ===== ===========
    History read, antenna 0    13         20    h to h + 13
    History read, antenna 1    11         20    h + 2 to h + 13
-   Receive input to output    2          4     Pin register and output register
+   Receive input to output    2          4     Edge r − 1 (launch) to r + 1
    ========================== ========== ===== ===========
 
 Both latencies are fixed and do not depend on configuration. The
@@ -564,7 +565,8 @@ the frame that starts 64 frames after the snapshot frame (frame F + 64
 for a snapshot in frame F), in that source's slot (section 7.2), so the
 first sample with new coefficients is exactly sample F + 64 whatever the
 gaps between samples. The next update's snapshot request stands from the
-same frame, so update intervals are 64 samples.
+same frame: frame F + 64 also carries the snapshot flag of the next
+source, so update intervals are 64 samples.
 
 The request stands only while the tracker is enabled (``TRK_CTRL`` bit 0
 as it stands after edge h − 1) and idle: the initialization is over, no

@@ -1,0 +1,194 @@
+.. ===========================================================================
+.. design_review.rst : design review findings and their cover
+.. ===========================================================================
+
+==========================================
+Kloten-PIMC canceller macro: design review
+==========================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it, and it was corrected before the specification was settled.
+Findings R15 to R20 come from a second review of the corrected design.
+The table gives each failing case, its severity, the fix as the
+specification now settles it, and the test or run that covers it.
+Section numbers in the Fix column are those of the specification.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one estimate register loaded a fixed time after the transmit
+       strobe, the 4- and 5-cycle gaps at 245.76 MSPS let estimate n + 1
+       overwrite estimate n before receive sample n arrives. Samples leave
+       uncancelled and the alignment slips by one sample.
+     - serious
+     - Frames start from the accepted strobe delayed by FRAME_DELAY, set
+       as D = W − 13, so the estimates of sample n meet receive sample n
+       at any gap pattern. Unpaired words and frames are counted
+       (7.1, 7.3).
+     - ``nominal`` run, phases ``w13``, ``w20``, ``w268`` and
+       ``misset``
+   * - R2
+     - Bare register stages at the SRAM outputs, for operand select, for
+       a wait and for a combine keep up to 700 ps of slack beside
+       multiplier stages closed near zero, against 133 ps allowed.
+     - serious
+     - Cuts are placed by delay. Operand select, fill mask and Booth
+       recoding share the SRAM read cycle, estimates hold by enable, and
+       the kernels' sum shares the subtract cycle (12.2).
+     - not yet covered
+   * - R3
+     - The regressor delay lines had no reset, so after a reset in
+       traffic the first snapshot mixes new and old samples, and the
+       four-state simulation shows unknown estimates.
+     - serious
+     - Reset clears the regressor delay lines (3.2, 4.5).
+     - ``reset`` run, phases ``in_update`` and ``back_to_back``. The
+       four-state reset simulation is not yet covered
+   * - R4
+     - Reset clears the slot tokens, which close the clock gates, so
+       registers behind them (NCO phases, tracker state) see no edge
+       during reset.
+     - serious
+     - Each clock gate is open while its local reset is asserted. The
+       minimum reset length is 16 cycles (3.1, 3.2).
+     - ``reset`` run from a random start state, phases ``first_edge``
+       and ``back_to_back``. Gate-level runs are not yet covered
+   * - R5
+     - The tracker read its settings live, so a P0 write during an
+       initialization or a Q write during an update gives one matrix two
+       values.
+     - serious
+     - R and Q are latched when an update starts and P0 when an
+       initialization starts (10.4, 10.5).
+     - ``tracker`` run, phases ``p0_in_init``, ``rq_in_update`` and
+       ``p0_in_command``
+   * - R6
+     - When the frame that holds a snapshot meets no receive word, the
+       tracker waits for a residual that never comes, and no source
+       adapts until reset.
+     - serious
+     - The snapshot is abandoned, counted and taken again from the next
+       frame (10.4).
+     - ``tracker`` run, phase ``withheld``
+   * - R7
+     - A commit a fixed number of cycles after the snapshot lands on a
+       different sample at 4-cycle spacing than at 245.76 MSPS, and a
+       commit between slots splits a frame.
+     - serious
+     - The commit is made by frame F + 64 for a snapshot in frame F, and
+       the update interval is counted in samples (10.4).
+     - ``commit`` run, phases ``commit_four`` and ``commit_nominal``
+   * - R8
+     - Antenna 0's estimates wait for antenna 1's slots, so its latency
+       was 2 cycles above the first table.
+     - minor
+     - Latency is 13 cycles for antenna 0 and 11 for antenna 1, with 7
+       in reserve (9).
+     - Latency check on every paired frame of every run, and
+       ``converge`` run, phase ``probe``
+   * - R9
+     - A stage budget of 740 ps left out on-chip variation and the
+       flip-flop's clock to output.
+     - minor
+     - The budget is 650 ps of logic and wire per stage (12.2).
+     - not yet covered
+   * - R10
+     - The filter and tracker regions were too narrow for their share of
+       cells (61% and 70% density at the start).
+     - minor
+     - Region E is 75 µm and region F 65 µm wide, corrected by trial
+       placement (13).
+     - not yet covered
+   * - R11
+     - Receive and output pins lay beyond region G, and the covariance
+       SRAM sat under the transmit pins.
+     - minor
+     - The pins are within region G, and the covariance SRAM is flush
+       with the south edge (13).
+     - ``scripts/check_floorplan.py``, checks ``pins/south/region_G``,
+       ``sram/covariance_in_region_F`` and ``flush_south``
+   * - R12
+     - Flat synthesis merges the register clones made for the 24-load
+       limit.
+     - minor
+     - Clones carry a keep attribute, and fanout is checked on the
+       synthesized and on the routed netlist (12.3).
+     - ``scripts/check_fanout.py`` on the synthesized and the routed
+       database
+   * - R13
+     - ``out_rdbk`` is beyond the listed south interface, so a neighbor
+       built to that list takes readback words as samples.
+     - minor
+     - Kept, because readback shares the output stream. The pin is given
+       to the receive chain in the integration notes.
+     - Check of ``out_valid``, ``out_rdbk`` and ``out_data`` at every
+       edge of every run, with readback in ``workload`` (phase
+       ``readback``) and in ``readback``
+   * - R14
+     - Back-to-back read requests overflow the readback queue with no
+       defined outcome.
+     - minor
+     - The queue holds 8 words, and a request is accepted only if its
+       whole response fits. Otherwise it is dropped and counted (8).
+     - ``readback`` run, phase ``burst``
+   * - R15
+     - A history delay counted from the current write pointer makes the
+       echo jitter by one sample under 4- and 5-cycle gaps. Counted from
+       sample n, a long frame delay lets newer samples overwrite the
+       entries that a delay near 255 needs.
+     - serious
+     - The frame carries sample n's write address, so the delay counts
+       back from n and does not jitter (6, 7.1). The overwrite is a
+       depth limit. Delays d ≤ 255 − ⌈(D + 2)/4⌉ are safe, and delays up
+       to 255 only at D ≤ 1. It stays an open item (6).
+     - ``delays`` run, phases ``delay_255`` and ``delay_mixed``, and
+       ``delays_far`` run, phases ``d100_inside``, ``d100_limit`` and
+       ``d100_past``
+   * - R16
+     - A filter that sums c·z instead of conj(c)·z makes the tracker's
+       update diverge.
+     - serious
+     - The estimate is defined with conj(C) (4.5).
+     - ``converge`` run, phase ``converge``
+   * - R17
+     - The tracker ignores the estimate shift, so its gain is wrong at
+       every shift but one.
+     - serious
+     - The shift is latched with the snapshot and applied when the
+       regressor is widened to 32 bits (10.2).
+     - ``shift`` run, phases ``shift_2``, ``shift_5`` and ``shift_9``
+   * - R18
+     - Pairing fails when the receive word follows the transmit word by
+       fewer than 13 cycles.
+     - serious
+     - The design needs W ≥ 13 with D = W − 13, and the neighbors keep
+       W ≥ 20 so that the seven reserve cycles stay available (7.3).
+     - ``nominal`` run, phases ``w13`` and ``w20``
+   * - R19
+     - A commit at frame start changes samples already in the pipeline,
+       so the first sample with new coefficients is n − 2 or n − 1
+       depending on the gaps.
+     - serious
+     - The commit flag travels with slot s of frame F + 64 and is written
+       at edge h + s + 7 (7.2, 10.4).
+     - ``commit`` run, phases ``commit_four`` and ``commit_nominal``
+   * - R20
+     - An initialize command zeroes the tracker's state but leaves the
+       old coefficients in the bank. The first update then sees a
+       residual that they have already cancelled, and commits nearly
+       zero.
+     - serious
+     - The command cancels updates and pending commits, clears the bank
+       by a flag in the next frame's slots, and the first snapshot comes
+       from a frame with cleared coefficients (10.5).
+     - ``converge`` run, phase ``initialize``

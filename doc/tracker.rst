@@ -1,0 +1,271 @@
+.. ===========================================================================
+.. tracker.rst : Kalman tracker formats, recursion and schedule
+.. ===========================================================================
+
+=======================================
+Kloten-PIMC Kalman tracker: datasheet
+=======================================
+
+1 Design
+========
+
+The tracker updates the coefficients of one source at a time. Each update
+takes the source's regressor snapshot and the residual of the same frame,
+runs the covariance recursion and the coefficient update on one shared
+32 × 32 multiply-accumulate (MAC), and holds the new 12-bit coefficients
+until the commit frame writes them into the bank. The state of every source
+(covariance P and coefficient state c) is kept in the 128x64 covariance
+SRAM.
+
+The recursion runs in a normalized domain, so that the same fixed-point
+formats serve every shift and signal level. The regressor is scaled by a
+block exponent to full range, P is kept as a mantissa with a per-source
+exponent, and the reciprocal of α is taken on a normalized mantissa. All
+exponents are applied as shifts at the MAC's preload and output. The
+recursion is scale-free in these variables, so a change of SHIFT changes
+only the exponent of the regressor and never the gain of the loop.
+
+The model in ``model/tracker_math.py`` is bit-exact to the RTL
+(``rtl/pimc_tracker.sv`` and its ``pimc_tracker_*`` submodules).
+
+2 Multiply-accumulate
+=====================
+
+The MAC forms one signed 32 × 32 product per cycle with radix-4 Booth
+recoding and a 4-2 compressor tree, as described in *Design of New Partial
+Product Compressor and ENMODL CLA for High Speed and Low Power Multiplier*
+(sections II and III). The product and an optional preload term are added
+to a 72-bit accumulator, which is kept in carry-save form and resolved by a
+carry-lookahead adder (same reference, section IV). A preload is a 32-bit
+word shifted left by 0 to 71 bits and saturated to ±(2^70 − 1). The
+accumulator wraps at 72 bits. A result leaves the MAC as::
+
+    out = sat32(rnd(acc, sh))
+
+with rnd and sat as in the specification, and sh from 0 to 71. Every stored
+or passed value of the tracker is such a result, except where section 4
+says otherwise.
+
+.. table:: MAC pipeline (operands registered at edge k)
+
+   ======= ================================================================
+   Edge    Work registered
+   ======= ================================================================
+   k       Operands A, B, preload word and shift, control
+   k + 1   Booth rows and first compressor levels, shifted preload
+   k + 2   Rest of the tree, two rows
+   k + 3   Accumulator (4-2 compression into the carry-save accumulator)
+   k + 4   Carry-lookahead sum of the accumulator
+   k + 5   Output shift
+   k + 6   Round, saturate, result register
+   ======= ================================================================
+
+A result is usable as an operand of an operation registered at edge
+k + 7 or later.
+
+3 Formats
+=========
+
+3.1 Registers
+-------------
+
+The three tracker registers have the formats below. The reset values of the
+specification are used unchanged.
+
+.. table:: Tracker registers
+
+   ======== ================================== ============ ==========================
+   Register Meaning                            Unit         Reset value
+   ======== ================================== ============ ==========================
+   TRK_R    Residual noise variance R          estimate     0x100 (rms 16 estimate
+                                               units²       units, 4 receive LSB)
+   TRK_Q    Process noise Q, added to the      2^−48        0 (no process noise)
+            coefficient variance per update
+   TRK_P0   Initial coefficient variance P0    2^−30        0x10000000 (0.25)
+   ======== ================================== ============ ==========================
+
+All three are unsigned. A P0 above 0x10000000 is accepted, but can saturate
+u in the first update of each source.
+
+3.2 Values
+----------
+
+Let z_i be the snapshot's z[n−i] (18 + 18 bits) and s the latched shift
+(0 to 14). The regressor in estimate units is x_i = z_i · 2^(5−s), and the
+specification's X_i = z_i · 2^(14−s) equals x_i · 2^9. The block exponent
+is set by the smallest number of redundant sign bits over the 2T parts of
+the snapshot (each counted as an 18-bit value)::
+
+    g      = min over i of redundant sign bits of Re z_i and Im z_i    (0 .. 17)
+    Xn_i   = z_i · 2^(14+g) = X_i · 2^(s+g)                           (exact)
+    b      = 22 − s − g,    x_i = Xn_i · 2^(b−31)
+
+The other values are listed below, with the integer that is stored for the
+real value.
+
+.. table:: Value formats
+
+   ================ ======================================= =========================================
+   Value            Integer                                 Note
+   ================ ======================================= =========================================
+   Xn_i             x_i · 2^(31−b)                          Full range, at least one part of magnitude
+                                                            2^30 or more unless z is zero
+   P_ij (stored)    P_ij · 2^(30+E)                         E per source, 0 to 63
+   P_ij (working)   P_ij · 2^(30+E′)                        E′ = E + d, section 4.1
+   U_i              u_i · 2^(30+E′−b)                       u = P·x
+   A (accumulator)  α · 2^(61+E′−2b)                        α = xᴴ·u + R
+   M, p             A = M · 2^(p−30)                        M in [2^30, 2^31), p from 35 to 70
+   Y                2^60 / M                                Reciprocal mantissa, Q30
+   K_i              k_i · 2^(p−31−b)                        k = u · r
+   c_i              c_i · 2^30                              C_i = c_i · 2^11
+   C_i              sat12(rnd(c_i, 19))                     Committed coefficient
+   ================ ======================================= =========================================
+
+4 Recursion
+===========
+
+4.1 Covariance exponent
+-----------------------
+
+E is held in the imaginary half of the source's word P_00. The diagonal
+entries are real, and the imaginary halves of the other diagonal words are
+0. At the start of an update the largest diagonal mantissa D is found, and
+the working exponent is chosen so that D · 2^d falls in [2^26, 2^27)::
+
+    d  = 26 − floor(log2 D)        (d = 0 if D ≤ 0)
+    d  = min(max(d, −E), 63 − E)
+    E′ = E + d
+
+Because the renormalization uses the diagonal of the P that is read, a
+large drop of P in one update is caught in the following one. The 2^27
+bound leaves room for |U| below 2^31 at five taps.
+
+4.2 Steps
+---------
+
+The update runs the steps below in this order. In each sum the terms are
+exact and are accumulated as written, then rounded once. For i > j the
+entry P_ij is conj(P_ji).
+
+.. table:: Update steps
+
+   ===== ========================================================= =================
+   Step  Accumulated terms                                         Result
+   ===== ========================================================= =================
+   Qw    Q · 2^max(0, E′−18)                                       Qw = rnd(·, max(0, 18−E′))
+   U     Σ_j P_ij · Xn_j  (complex, stored P)                      U_i = rnd(·, 31 − d)
+   α     R · 2^(17+E′+2s+2g) + Σ_i Re(conj(Xn_i) · U_i)            A, floored at 2^35
+   M     A                                                         M = rnd(A, p − 30),
+                                                                   p = floor(log2 A)
+   N1    2^61 − M · Y0                                             T1 = rnd(·, 30)
+   N2    Y0 · T1                                                   Y1 = rnd(·, 30)
+   N3    2^61 − M · Y1                                             T2 = rnd(·, 30)
+   N4    Y1 · T2                                                   Y = rnd(·, 30)
+   K     U_i · Y  (each part)                                      K_i = rnd(·, 30)
+   P     P_ij · 2^(p−31+d) − K_i · conj(U_j)                       P′_ij = rnd(·, p − 31)
+         + [i = j] · Qw · 2^(p−31)
+   c     c_i · 2^v + K_i · conj(Ee)                                c′_i = rnd(·, v)
+   ===== ========================================================= =================
+
+Every result saturates to 32 bits. The preload terms (the shifted R, Q, P,
+c and the constant 2^61) saturate to ±(2^70 − 1) before they enter the
+accumulator. A is compared with 2^35 after accumulation, and a smaller or
+negative A is replaced by 2^35, so that p ≥ 35.
+
+For the coefficient step, v = p − 39 − s − g. When v is negative the
+residual is raised instead, so that no product is shifted::
+
+    Ee = sat32(e · 2^max(0, −v)),    v is then taken as max(0, v)
+
+E′ is written into P′_00's imaginary half. The new coefficients are
+C_i = sat12(rnd(c′_i, 19)), in the bank's {im, re} order.
+
+4.3 Reciprocal seed
+-------------------
+
+Y0 is read from a 64-entry table addressed by M[29:24], the six bits below
+the leading one. Entry i holds the reciprocal of the center of its interval
+in ten bits::
+
+    SEED[i] = round(2^17 / (129 + 2i)),    Y0 = SEED[i] · 2^20
+
+The seed is within 2^−6.8 of 1/m. Two Newton steps bring Y within about
+2^−27 of 2^60/M, below which the rounding of the steps sets the error.
+
+5 Covariance SRAM
+=================
+
+Source s owns W = T(T+1)/2 + T consecutive words from address s·W, with
+the upper triangle of P in row order, then c_0 to c_{T−1}. Each word holds
+one complex value, the real part in [31:0] and the imaginary part in
+[63:32].
+
+.. table:: Words per source
+
+   ==== === ============ ============ ==================
+   T    W   P words      c words      Words, four sources
+   ==== === ============ ============ ==================
+   3    9   0 to 5       6 to 8       36
+   4    14  0 to 9       10 to 13     56
+   5    20  0 to 14      15 to 19     80
+   ==== === ============ ============ ==================
+
+Entry P_ij (i ≤ j) is at word i·T − i(i−1)/2 + (j − i).
+
+6 Schedule
+==========
+
+An update starts at the edge t_s = h + 13 of its snapshot frame. The
+sequence is fixed, so every update of a build takes the same number of
+cycles. The table gives the edges, relative to t_s, at which the first
+operation of each step is registered into the MAC.
+
+.. table:: Update schedule (edges after t_s)
+
+   ================================== ======== ======== ======== ===================
+   Step                               T = 3    T = 4    T = 5    Operations
+   ================================== ======== ======== ======== ===================
+   Diagonal read (E, D)               1        1        1        T reads
+   Qw                                 6        7        8        1
+   U                                  7        8        9        2T(2T − 1)
+   α                                  37       64       99       2T
+   N1 (after M and the seed)          52       80       117      4, each 7 apart
+   K                                  80       108      145      2T
+   P                                  87       116      155      2T²
+   c                                  105      148      205      4T
+   Last P word written                112      155      212
+   Last c word written                124      171      232
+   ================================== ======== ======== ======== ===================
+
+``RECURSION_CYCLES`` is the edge of the last P write after t_s: 112, 155
+and 212 cycles at three, four and five taps. The status word takes the value
+at that edge. The last α operation waits for U_(T−1) where the pipeline
+requires it (edge 43 at T = 3). M is the α result, delayed one cycle for the
+leading-one detection, and Y0 is registered one cycle after M.
+
+In the P and c steps a word is read two edges before its first operation and
+written eight edges after its last. Every entry takes an even number of
+operations, so reads fall on even and writes on odd edges of the step and
+never meet at the single port.
+
+The update ends with the last c write, 171 cycles after t_s at four taps,
+and the commit frame comes at least 64 × 4 cycles after the snapshot frame.
+
+7 Initialization
+================
+
+An initialization lasts 64 cycles. It latches P0 and marks every source as
+fresh. The first update of a fresh source reads P0 on the diagonal, zero
+elsewhere, E = 0 and c = 0 in place of the SRAM words, and its write-back
+makes the SRAM contents valid. The SRAM is therefore never read before it is
+written, and no SRAM write is needed during the 64 cycles. This also holds at
+T = 5, where 80 words could not be written in 64 cycles.
+
+8 Clocking
+==========
+
+The MAC, the sequencer and the operand registers run on a gated clock that
+is enabled while an update or an initialization runs, while the residual is
+registered and while the local reset is asserted. The request, commit,
+counter and coefficient registers, which change at frame starts, run on the
+ungated clock.
