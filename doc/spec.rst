@@ -578,8 +578,10 @@ start that the overlap rule blocks does not count towards F + 64.
 10.5 Initialization
 -------------------
 
-An initialization writes P = P0·I and c = 0 for all four sources into the
-covariance SRAM, and takes exactly 64 cycles. It starts at edge t_r + 3
+An initialization sets P = P0·I and c = 0 for all four sources, and
+takes exactly 64 cycles. Each source is marked fresh, and its first update
+reads P0·I and zero coefficients in place of the covariance SRAM's words
+and writes the SRAM back, so old SRAM contents are never used. It starts at edge t_r + 3
 after every reset, and at edge t_c + 2 after a ``TRK_CTRL`` write with bit
 1 set at edge t_c. P0 is latched as it stands after the edge before the
 start. A command also cancels a running update and any pending commit, and

@@ -37,8 +37,8 @@ Product Compressor and ENMODL CLA for High Speed and Low Power Multiplier*
 (sections II and III). The product and an optional preload term are added
 to a 72-bit accumulator, which is kept in carry-save form and resolved by a
 carry-lookahead adder (same reference, section IV). A preload is a 32-bit
-word shifted left by 0 to 71 bits and saturated to ±(2^70 − 1). The
-accumulator wraps at 72 bits. A result leaves the MAC as::
+word shifted left by 0 to 71 bits and saturated to the range −2^70 to
+2^70 − 1. The accumulator wraps at 72 bits. A result leaves the MAC as::
 
     out = sat32(rnd(acc, sh))
 
@@ -51,13 +51,13 @@ says otherwise.
    ======= ================================================================
    Edge    Work registered
    ======= ================================================================
-   k       Operands A, B, preload word and shift, control
-   k + 1   Booth rows and first compressor levels, shifted preload
-   k + 2   Rest of the tree, two rows
-   k + 3   Accumulator (4-2 compression into the carry-save accumulator)
+   k       Operands A and B, preload word and shift, control
+   k + 1   Booth rows, two 4-2 levels on each half, shifted preload
+   k + 2   Saturated preload, rest of the tree, two rows
+   k + 3   Accumulator (one 4-2 level into the carry-save accumulator)
    k + 4   Carry-lookahead sum of the accumulator
-   k + 5   Output shift
-   k + 6   Round, saturate, result register
+   k + 5   Output shift by sh, tie and overflow flags
+   k + 6   Round and saturate into the destination register
    ======= ================================================================
 
 A result is usable as an operand of an operation registered at edge
@@ -116,7 +116,7 @@ real value.
    A (accumulator)  α · 2^(61+E′−2b)                        α = xᴴ·u + R
    M, p             A = M · 2^(p−30)                        M in [2^30, 2^31), p from 35 to 70
    Y                2^60 / M                                Reciprocal mantissa, Q30
-   K_i              k_i · 2^(p−31−b)                        k = u · r
+   K_i              k_i · 2^(p−31+b)                        k = u · r
    c_i              c_i · 2^30                              C_i = c_i · 2^11
    C_i              sat12(rnd(c_i, 19))                     Committed coefficient
    ================ ======================================= =========================================
@@ -138,14 +138,14 @@ the working exponent is chosen so that D · 2^d falls in [2^26, 2^27)::
 
 Because the renormalization uses the diagonal of the P that is read, a
 large drop of P in one update is caught in the following one. The 2^27
-bound leaves room for |U| below 2^31 at five taps.
+bound keeps every part of U below 2^31 at five taps.
 
 4.2 Steps
 ---------
 
-The update runs the steps below in this order. In each sum the terms are
-exact and are accumulated as written, then rounded once. For i > j the
-entry P_ij is conj(P_ji).
+The update runs the steps below in this order, except Qw, which is issued
+after α (section 6). In each sum the terms are exact and are accumulated as
+written, then rounded once. For i > j the entry P_ij is conj(P_ji).
 
 .. table:: Update steps
 
@@ -168,8 +168,8 @@ entry P_ij is conj(P_ji).
    ===== ========================================================= =================
 
 Every result saturates to 32 bits. The preload terms (the shifted R, Q, P,
-c and the constant 2^61) saturate to ±(2^70 − 1) before they enter the
-accumulator. A is compared with 2^35 after accumulation, and a smaller or
+c and the constant 2^61) saturate to −2^70 and 2^70 − 1 before they enter
+the accumulator. A is compared with 2^35 after accumulation, and a smaller or
 negative A is replaced by 2^35, so that p ≥ 35.
 
 For the coefficient step, v = p − 39 − s − g. When v is negative the
@@ -225,10 +225,10 @@ operation of each step is registered into the MAC.
    ================================== ======== ======== ======== ===================
    Step                               T = 3    T = 4    T = 5    Operations
    ================================== ======== ======== ======== ===================
-   Diagonal read (E, D)               1        1        1        T reads
-   Qw                                 6        7        8        1
+   Diagonal reads (E, D), SRAM edge   2        2        2        T reads
    U                                  7        8        9        2T(2T − 1)
    α                                  37       64       99       2T
+   Qw                                 45       73       110      1
    N1 (after M and the seed)          52       80       117      4, each 7 apart
    K                                  80       108      145      2T
    P                                  87       116      155      2T²
@@ -239,17 +239,21 @@ operation of each step is registered into the MAC.
 
 ``RECURSION_CYCLES`` is the edge of the last P write after t_s: 112, 155
 and 212 cycles at three, four and five taps. The status word takes the value
-at that edge. The last α operation waits for U_(T−1) where the pipeline
-requires it (edge 43 at T = 3). M is the α result, delayed one cycle for the
-leading-one detection, and Y0 is registered one cycle after M.
+at that edge. The engine stays busy until the last c write, 171 cycles after
+t_s at four taps, well before the commit frame, which comes at least
+64 × 4 cycles after the snapshot frame.
 
-In the P and c steps a word is read two edges before its first operation and
-written eight edges after its last. Every entry takes an even number of
-operations, so reads fall on even and writes on odd edges of the step and
-never meet at the single port.
+Operations that depend on a result still in the MAC wait for it. The last α
+operation is delayed one cycle at T = 3. M is the α result, delayed one
+cycle for the leading-one detection, and Y0 is registered one cycle after
+M. Qw is issued two cycles after the last α operation, in the wait for N1,
+so that its output shift does not meet the mantissa's. E′ and d are known
+at edge 8 (T = 4), before the first U result is rounded.
 
-The update ends with the last c write, 171 cycles after t_s at four taps,
-and the commit frame comes at least 64 × 4 cycles after the snapshot frame.
+In the U, P and c steps a word is read two edges before its first
+operation and written eight edges after its last. Every P and c entry takes
+an even number of operations, so reads fall on even and writes on odd edges
+of those steps and never meet at the single SRAM port.
 
 7 Initialization
 ================
@@ -261,11 +265,47 @@ makes the SRAM contents valid. The SRAM is therefore never read before it is
 written, and no SRAM write is needed during the 64 cycles. This also holds at
 T = 5, where 80 words could not be written in 64 cycles.
 
-8 Clocking
-==========
+8 Convergence
+=============
 
-The MAC, the sequencer and the operand registers run on a gated clock that
-is enabled while an update or an initialization runs, while the residual is
-registered and while the local reset is asserted. The request, commit,
-counter and coefficient registers, which change at frame starts, run on the
-ungated clock.
+``tests/unit/tracker/check_convergence.py`` runs the model alone on one
+source for 200 updates, with complex paths that have a large imaginary
+part, receive noise of 4 LSB rms per part and the reset values of R, Q and
+P0. The regressor level is the rms of x in estimate units. The table gives
+the rms magnitude of e over three windows of ten updates and the largest
+coefficient error after the last update. The noise floor is 22.6 estimate
+units.
+
+.. table:: Residual decay (rms magnitude of e, estimate units)
+
+   ==== ===== ===== ========= ========== =========== ==============
+   Taps Shift Level First 10  Updates 50 Updates 190 Largest Δc  
+   ==== ===== ===== ========= ========== =========== ==============
+   1    2     1024  170.6     22.4       18.3        0.0025
+   1    5     1024  135.8     22.0       20.9        0.0010
+   1    9     1024  221.6     16.9       22.2        0.0009
+   1    5     8192  233.1     25.3       20.1        0.0005
+   4    2     1024  389.8     17.3       18.2        0.0021
+   4    5     1024  359.3     31.9       23.9        0.0021
+   4    9     1024  315.7     23.9       28.7        0.0035
+   4    9     8192  2758.3    29.1       17.5        0.0004
+   4    5     64    44.0      22.6       26.5        0.0422
+   ==== ===== ===== ========= ========== =========== ==============
+
+The residual reaches the noise floor within ten updates at every level and
+shift. At level 64 the signal is below the noise, and the coefficient error
+is the statistical one (about 22.6 / (64 · √200) per part). The same
+regressor in estimate units at shifts 5 and 6 gives identical coefficients,
+so the gain does not depend on the shift.
+
+9 Clocking
+============
+
+The update engine (sequencer, MAC, operand and result registers, pending
+coefficients, ``RECURSION_CYCLES`` and the SRAM clock) runs on a gated
+clock. Its enable is the OR of the engine's busy flag, the update start in
+cycle h + 12, the initialization start and the local reset. The request,
+commit and initialization control, which must see every frame start, runs on
+the ungated clock. ``SNAP_ABANDONED`` and ``UPDATES`` have their own gates.
+The engine's pipeline data registers load in every cycle of the gated clock
+and only the valid bits and the accumulator have enables.

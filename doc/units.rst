@@ -101,7 +101,9 @@ edge h. ``pimc_tracker`` knows that its requests were taken at edge h.
 3.3 Tracker requests (pimc_tracker to pimc_sequencer)
 -----------------------------------------------------
 
-Register outputs of the tracker, sampled by the sequencer at edge h.
+Outputs of the tracker, sampled by the sequencer at edge h. All are
+register outputs, except that ``trk_snap_req`` is a register ANDed with
+``cfg_trk_enable``.
 
 .. table:: Tracker requests
 

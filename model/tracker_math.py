@@ -113,11 +113,11 @@ def schedule(taps):
     t = taps
     ops_u = 2 * t * (2 * t - 1)
     edges = {}
-    edges["q"] = t + 4
-    edges["u"] = t + 5
+    edges["u"] = t + 4
     last_u = edges["u"] + ops_u - 1
     edges["alpha"] = last_u + 1
     edges["alpha_last"] = max(last_u + 2 * t, last_u + MAC_LATENCY)
+    edges["q"] = edges["alpha_last"] + 2
     edges["newton"] = edges["alpha_last"] + 9
     edges["gain"] = edges["newton"] + 3 * MAC_LATENCY + MAC_LATENCY
     edges["covariance"] = edges["gain"] + max(2 * t, MAC_LATENCY)
