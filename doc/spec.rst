@@ -312,8 +312,9 @@ h ≥ t_c + 2 and to no frame before it, and the four slots of a frame
 always see one configuration. The estimate shift travels with each slot,
 so a ``SHIFT`` write never changes a frame already started.
 
-``FRAME_DELAY`` and the history delays should be changed while no sample is
-in flight (between the acceptance of a sample and the start of its frame).
+``FRAME_DELAY`` should be changed only when no sample has been accepted
+in the last 256 cycles, because a larger delay reaches back to samples
+whose frames have already run.
 A change with samples in flight can start frames early or late, start a
 sample's frame twice, or skip it, until the delay line has emptied. Only a
 start that the overlap rule of section 7.1 blocks is counted (in

@@ -1,0 +1,29 @@
+// ===========================================================================
+// fakeram7_256x32.sv : simulation model of the kit SRAM macro
+// ===========================================================================
+
+module fakeram7_256x32 (
+  output reg [31:0] rd_out,
+  input      [7:0]  addr_in,
+  input             we_in,
+  input      [31:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [31:0] mem [0:255];
+
+  // Read before write, and unknown data while the macro is not enabled,
+  // as the kit's own model does. Writes replace the word.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+    else begin
+      rd_out <= {32{1'bx}};
+    end
+  end
+
+endmodule
