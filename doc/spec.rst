@@ -538,6 +538,15 @@ No bit of z is dropped. The remaining formats, the reciprocal's seed
 table and Newton steps, and the meaning of R, Q and P0, are given in
 ``doc/tracker.rst``.
 
+Both sources of an antenna are updated from one residual, so the noise
+that each tracker sees includes the other source's uncancelled echo.
+``TRK_R`` must be set to about 64 times the mean receive power
+(I² + Q², in receive LSB²) before cancellation, saturated to 0xFFFFFFFF.
+With a smaller R the first updates fit the other source's echo, and the
+residual rises before it decays. Even with this rule, convergence with
+both sources of an antenna active takes several thousand samples. The
+reset value of ``TRK_R`` suits one active source per antenna.
+
 10.3 Schedule
 -------------
 

@@ -298,6 +298,42 @@ is the statistical one (about 22.6 / (64 · √200) per part). The same
 regressor in estimate units at shifts 5 and 6 gives identical coefficients,
 so the gain does not depend on the shift.
 
+8.1 Shared residual
+-------------------
+
+Both sources of an antenna are updated from one residual, and each tracker
+sees the other source's uncancelled echo as measurement noise. R must
+include that noise. With R at its reset value and both sources active, the
+first T updates of each source fit the other source's echo almost exactly,
+because P0·|x|² exceeds R by about four decades. P then collapses to the
+scale of R while the innovations stay near the echo level, and the residual
+power rises tenfold before it decays. The floating-point form of the same
+recursion, with the same snapshots, behaves alike, so the cause is the
+setting of R and not the fixed-point format.
+
+TRK_R must therefore be set to about four times the uncancelled residual
+power of the antenna in estimate units², which is 64 times the mean
+receive power (I² + Q², in receive LSB²) before cancellation, saturated to
+0xFFFFFFFF. The same check runs two sources of one antenna with alternating
+updates, four taps, regressor level 1024 and R set by this rule. The table
+gives the rms magnitude of e over windows of 20 updates.
+
+.. table:: Shared-residual decay (rms magnitude of e, estimate units)
+
+   ===== ========== ========= =========== =========== =====
+   Shift TRK_R      First 20  Updates 100 Updates 380 Floor
+   ===== ========== ========= =========== =========== =====
+   2     0x2A7A0F   698.9     181.7       53.2        22.6
+   5     0x2A7A0F   666.4     184.9       77.0        22.6
+   9     0x2A7A0F   725.2     162.0       56.8        22.6
+   ===== ========== ========= =========== =========== =====
+
+The residual never exceeds its uncancelled level, but it reaches about
+2.5 times the noise floor (rms) only after 200 updates per source, which
+is 51,200 samples at the round-robin rate. Per-source trackers cannot do
+better with any fixed R, because the noise each one sees falls by the
+echo-to-noise ratio as the other source converges.
+
 9 Clocking
 ============
 
