@@ -115,6 +115,7 @@ module pimc #(
   logic        trk_clear_req;
   logic        hr_valid;
   logic [1:0]  hr_slot;
+  logic [3:0]  hr_swap;
   logic [31:0] hr_a;
   logic [31:0] hr_b;
   logic [3:0]  hr_shift;
@@ -148,6 +149,7 @@ module pimc #(
     .rd1_addr_b           (rd1_addr_b),
     .hr_valid             (hr_valid),
     .hr_slot              (hr_slot),
+    .hr_swap              (hr_swap),
     .hr_shift             (hr_shift),
     .hr_snap              (hr_snap),
     .hr_commit            (hr_commit),
@@ -176,11 +178,11 @@ module pimc #(
   // Kernel, NCO, rotator and filter
   // =========================================================================
 
-  logic                   cross_valid;
-  logic [1:0]             cross_slot;
-  logic [3:0]             cross_shift;
-  logic                   cross_commit;
-  logic                   cross_clear;
+  logic                   square_valid;
+  logic [1:0]             square_slot;
+  logic [3:0]             square_shift;
+  logic                   square_commit;
+  logic                   square_clear;
   logic                   kernel_valid;
   logic [1:0]             kernel_slot;
   logic [3:0]             kernel_shift;
@@ -218,17 +220,18 @@ module pimc #(
     .scan_en       (scan_en),
     .hr_valid      (hr_valid),
     .hr_slot       (hr_slot),
+    .hr_swap       (hr_swap),
     .hr_a          (hr_a),
     .hr_b          (hr_b),
     .hr_shift      (hr_shift),
     .hr_snap       (hr_snap),
     .hr_commit     (hr_commit),
     .hr_clear      (hr_clear),
-    .cross_valid   (cross_valid),
-    .cross_slot    (cross_slot),
-    .cross_shift   (cross_shift),
-    .cross_commit  (cross_commit),
-    .cross_clear   (cross_clear),
+    .square_valid   (square_valid),
+    .square_slot    (square_slot),
+    .square_shift   (square_shift),
+    .square_commit  (square_commit),
+    .square_clear   (square_clear),
     .kernel_valid  (kernel_valid),
     .kernel_slot   (kernel_slot),
     .kernel_shift  (kernel_shift),
@@ -285,11 +288,11 @@ module pimc #(
     .clk           (clk),
     .rst           (rst_datapath),
     .scan_en       (scan_en),
-    .cross_valid   (cross_valid),
-    .cross_slot    (cross_slot),
-    .cross_shift   (cross_shift),
-    .cross_commit  (cross_commit),
-    .cross_clear   (cross_clear),
+    .square_valid   (square_valid),
+    .square_slot    (square_slot),
+    .square_shift   (square_shift),
+    .square_commit  (square_commit),
+    .square_clear   (square_clear),
     .rotate_valid  (rotate_valid),
     .rotate_slot   (rotate_slot),
     .rotate_shift  (rotate_shift),

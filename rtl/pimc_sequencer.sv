@@ -32,6 +32,7 @@ module pimc_sequencer (
 
   output logic        hr_valid,
   output logic [1:0]  hr_slot,
+  output logic [3:0]  hr_swap,
   output logic [3:0]  hr_shift,
   output logic        hr_snap,
   output logic        hr_commit,
@@ -167,6 +168,12 @@ module pimc_sequencer (
   (* keep *) logic [1:0] token_slot;
   (* keep *) logic       token_head;
 
+  // Kernel operand select, one copy for each byte lane of the 64 muxes
+  (* keep *) logic       swap_lane0;
+  (* keep *) logic       swap_lane1;
+  (* keep *) logic       swap_lane2;
+  (* keep *) logic       swap_lane3;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       busy        <= 1'b0;
@@ -174,6 +181,10 @@ module pimc_sequencer (
       token_valid <= 1'b0;
       token_slot  <= 2'd0;
       token_head  <= 1'b0;
+      swap_lane0  <= 1'b0;
+      swap_lane1  <= 1'b0;
+      swap_lane2  <= 1'b0;
+      swap_lane3  <= 1'b0;
     end
     else begin
       busy        <= busy_next;
@@ -181,6 +192,10 @@ module pimc_sequencer (
       token_valid <= busy_next;
       token_slot  <= slot_next;
       token_head  <= run;
+      swap_lane0  <= slot_next[0];
+      swap_lane1  <= slot_next[0];
+      swap_lane2  <= slot_next[0];
+      swap_lane3  <= slot_next[0];
     end
   end
 
@@ -188,6 +203,7 @@ module pimc_sequencer (
 
   assign hr_valid = token_valid;
   assign hr_slot  = token_slot;
+  assign hr_swap  = {swap_lane3, swap_lane2, swap_lane1, swap_lane0};
 
   // =========================================================================
   // Frame settings and tracker requests

@@ -110,6 +110,7 @@ module tb_frames;
     .rd1_addr_b           (rd1_addr_b),
     .hr_valid             (hr_valid),
     .hr_slot              (hr_slot),
+    .hr_swap              (),
     .hr_shift             (hr_shift),
     .hr_snap              (hr_snap),
     .hr_commit            (hr_commit),

@@ -1,0 +1,22 @@
+// ===========================================================================
+// pimc_csa32.sv : row of full adders (3-2 compressors)
+// ===========================================================================
+
+module pimc_csa32 #(
+  parameter int WIDTH = 32
+) (
+  input  logic [WIDTH-1:0] in0,
+  input  logic [WIDTH-1:0] in1,
+  input  logic [WIDTH-1:0] in2,
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH-1:0] carry
+);
+
+  logic [WIDTH-1:0] majority;
+
+  assign majority = (in0 & in1) | (in0 & in2) | (in1 & in2);
+
+  assign sum   = in0 ^ in1 ^ in2;
+  assign carry = {majority[WIDTH-2:0], 1'b0};
+
+endmodule
