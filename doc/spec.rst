@@ -39,7 +39,7 @@ slots of a frame:
    ====== ======= ====== ===============================
 
 The number of filter taps per source is the parameter ``TAPS`` (T). The
-design is built with T = 4, chosen from trial synthesis (section 14).
+design is built with T = 3, chosen from trial synthesis (section 14).
 
 2 Ports
 =======
@@ -687,6 +687,28 @@ the register tree after clock tree synthesis.
 14 Size
 =======
 
-At T = 4 the plan estimates about 40,000 synthesized cells, a third in
-the filter and a fifth in the tracker. Trial synthesis fixes T between 3
-and 5 to come nearest 50,000 placed cells.
+Trial synthesis fixes T between 3 and 5 to come nearest 50,000 placed
+cells. The first full synthesis at T = 4 gave 71,149 cells and 11,068 µm²
+(SRAMs included), against the plan's estimate of 40,000 cells.
+
+.. table:: First synthesis at T = 4, by unit
+
+   ================ ====== ===========
+   Unit             Cells  Area (µm²)
+   ================ ====== ===========
+   Filter           21,695 3,060
+   Tracker          18,728 2,700
+   Kernel           10,941 1,470
+   Rotator          7,728  974
+   Output           5,969  709
+   Sequencer        2,351  296
+   Transmit capture 1,571  203
+   History          1,158  1,520
+   NCO              983    130
+   ================ ====== ===========
+
+The filter scales with T and the tracker's multiply-accumulate does not,
+so T = 5 and T = 4 lie further above 50,000 than T = 3, which removes
+about 5,000 cells from the filter. T = 3 is therefore the size. The
+radix-4 multipliers, delay-mapped for 889 ps, and the 32x32 tracker MAC
+account for most of the excess over the plan.

@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module pimc #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,

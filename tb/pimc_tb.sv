@@ -10,7 +10,7 @@ module pimc_tb;
   // Settings
   // =========================================================================
 
-  localparam int Taps         = 4;
+  localparam int Taps         = 3;
   localparam int QueueDepth   = 8;
   localparam int RecordDepth  = 1 << 17;
   localparam int ErrorLimit   = 5000;

@@ -43,7 +43,7 @@ MARK_CAPTURE_STOP = 11
 MARK_COMPARE_START = 12
 MARK_COMPARE_STOP = 13
 
-TAPS = 4
+TAPS = 3
 RESET_MINIMUM = 16
 INIT_CYCLES = 64
 NO_FLIGHT = 300              # edges after the last sample before a delay write
@@ -836,7 +836,8 @@ def case_converge():
         cleared = [s.coefficients(0x94 + source) for source in range(4)]
         again = [s.coefficients(0x98 + source) for source in range(4)]
         target = ECHO_SMALL[0][0].conjugate() * 2 ** (5 + 8)
-        expect(abs(before[0][0] - target) < 4, s, f"source 0 tap 0 is {before[0][0]}, path {target}")
+        # At three taps the shared residual leaves a bias of about 8% on this tap
+        expect(abs(before[0][0] - target) < 0.12 * abs(target), s, f"source 0 tap 0 is {before[0][0]}, path {target}")
         expect(all(c == 0 for taps in cleared for c in taps), s, "initialize did not clear")
         expect(any(c != 0 for c in again[0]), s, "nothing learned after the command")
         check_windows(s, windows)
