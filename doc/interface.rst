@@ -312,7 +312,7 @@ response. The queue holds 8 words. Opcode 2 for source s returns T words,
 one per tap i = 0 to T − 1 in that order, and opcode 3 returns the three
 status words in order. The words enter the queue at edge t_c + 1 with the
 values that stand after edge t_c, and leave in order. The first word can
-appear on ``out_data`` at edge t_c + 2. The design is built with T = 4.
+appear on ``out_data`` at edge t_c + 2. The design is built with T = 3.
 
 5.5 Latency
 -----------
@@ -482,7 +482,7 @@ table says so, and the testbench must not check it.
    Two read requests back to back        Each is checked against the queue after its own edge,
                                          which holds the earlier request's words. Accepted
                                          responses leave in request order without interleaving.
-                                         At T = 4 two coefficient requests fill the queue, and a
+                                         At T = 3 two coefficient requests hold six words, and a 
                                          third request at the next edge is dropped
    TRK_CTRL initialization and a         The update is cancelled and is not committed
    running update

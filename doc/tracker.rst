@@ -305,7 +305,7 @@ Both sources of an antenna are updated from one residual, and each tracker
 sees the other source's uncancelled echo as measurement noise. R must
 include that noise. With R at its reset value and both sources active, the
 first T updates of each source fit the other source's echo almost exactly,
-because P0·|x|² exceeds R by about four decades. P then collapses to the
+because P0·\|x\|² exceeds R by about four decades. P then collapses to the
 scale of R while the innovations stay near the echo level, and the residual
 power rises tenfold before it decays. The floating-point form of the same
 recursion, with the same snapshots, behaves alike, so the cause is the

@@ -2,9 +2,9 @@
 .. units.rst : RTL units and the signals between them
 .. ===========================================================================
 
-===================================
+====================================
 Kloten-PIMC RTL units and boundaries
-===================================
+====================================
 
 1 Units
 =======
@@ -41,8 +41,8 @@ clock period that follows edge c.
                           RDBK_DROPPED
    pimc_tracker           Snapshot handling, 32x32 MAC, reciprocal, covariance
                           SRAM, sequencer, commit requests, tracker counters
-   pimc_booth_*, pimc_csa*, pimc_cla*
-                          Arithmetic: radix-4 Booth recoding and partial
+   pimc_booth_*           Arithmetic (with pimc_csa* and pimc_cla*): radix-4
+                          Booth recoding and partial
                           products, 4-2 compressors and trees, carry-lookahead
                           adders
    ====================== =========================================================
