@@ -235,11 +235,13 @@ frame that starts at edge h uses the register values as they stand after
 edge h − 1, in all four slots and in every stage. A write at t_c therefore
 applies to each frame with h ≥ t_c + 2 and to no earlier frame. The
 tracker latches its settings at fixed edges instead (section 6).
+FRAME_DELAY is the exception: a frame at edge h uses it as it stands after
+edge h − 2, so a FRAME_DELAY write applies to frames with h ≥ t_c + 3.
 
-FRAME_DELAY and the history delays should be written while no sample is
-in flight, that is between the start of the last accepted sample's frame
-and the acceptance of the next sample. Section 8 gives the outcome of a
-FRAME_DELAY write with samples in flight.
+FRAME_DELAY should be written only when no sample has been accepted in
+the last 256 cycles, and no sample should follow in the cycle after the
+write. Section 8 gives the outcome of a FRAME_DELAY write with samples in
+flight.
 
 5 Normal operation
 ==================
@@ -451,10 +453,10 @@ table says so, and the testbench must not check it.
    Configuration write and a frame in    A frame with h ≤ t_c + 1 uses the old values in all slots
    flight                                and stages, a frame with h ≥ t_c + 2 the new ones. SHIFT
                                          travels with each slot
-   FRAME_DELAY write with samples in     Frames of those samples can start early, late or not at
-   flight                                all until the delay line has emptied. Frames not run are
-                                         counted in FRAME_OVERLAP. Outputs of those samples are not
-                                         defined
+   FRAME_DELAY write with samples in     A frame starts at h when a sample was accepted at
+   flight                                h − 1 − D, with D as it stands after edge h − 2, so a
+                                         sample's frame can start twice or not at all. A start
+                                         blocked by the 4-edge rule is counted in FRAME_OVERLAP
    Two frame starts fewer than 4 edges   The later frame is not run and is counted at its
    apart                                 would-be start edge. This follows only from a FRAME_DELAY
                                          change in flight

@@ -312,14 +312,18 @@ h ≥ t_c + 2 and to no frame before it, and the four slots of a frame
 always see one configuration. The estimate shift travels with each slot,
 so a ``SHIFT`` write never changes a frame already started.
 
-``FRAME_DELAY`` should be changed only when no sample has been accepted
-in the last 256 cycles, because a larger delay reaches back to samples
-whose frames have already run.
+``FRAME_DELAY`` takes effect one edge later than the other registers: a
+frame that starts at edge h uses it as it stands after edge h − 2, so a
+write at edge t_c applies to frames with h ≥ t_c + 3. The extra edge lets
+the frame-address count start from registers. ``FRAME_DELAY`` should be
+changed only when no sample has been accepted in the last 256 cycles nor
+in the cycle after the write, because a larger delay reaches back to
+samples whose frames have already run.
 A change with samples in flight can start frames early or late, start a
 sample's frame twice, or skip it, until the delay line has emptied. Only a
 start that the overlap rule of section 7.1 blocks is counted (in
 ``FRAME_OVERLAP``). A frame starts at edge h when a sample was accepted at
-edge h − 1 − D, with D as it stands after edge h − 1.
+edge h − 1 − D, with D as it stands after edge h − 2.
 
 6 History
 =========

@@ -246,6 +246,7 @@ class Canceller:
         self.tx_register = None
         self.rx_register = None
         self.registers = dict(REGISTER_RESET)
+        self.frame_delay_lag = REGISTER_RESET[FRAME_DELAY]
         self.filled = [False] * 256
         self.sample_count = 0
         self.last_accept = None
@@ -360,8 +361,9 @@ class Canceller:
                 self._count("TX_DROPPED")
         self.delay_line.pop(edge - 258, None)
 
-        # Frame start
-        entry = self.delay_line.get(edge - 1 - registers[FRAME_DELAY])
+        # Frame start, with FRAME_DELAY one edge older than the other registers
+        entry = self.delay_line.get(edge - 1 - self.frame_delay_lag)
+        self.frame_delay_lag = registers[FRAME_DELAY]
         if entry is not None:
             if self.last_start is not None and edge - self.last_start < 4:
                 self._count("FRAME_OVERLAP")

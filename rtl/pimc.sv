@@ -53,7 +53,6 @@ module pimc #(
   logic [127:0] tx_sample;
   logic [31:0]  cfg_delay;
   logic [7:0]   cfg_frame_delay;
-  logic [7:0]   cfg_frame_delay_next;
   logic [31:0]  cfg_fcw1;
   logic [31:0]  cfg_fcw2;
   logic [15:0]  cfg_shift;
@@ -79,7 +78,6 @@ module pimc #(
     .tx_sample            (tx_sample),
     .cfg_delay            (cfg_delay),
     .cfg_frame_delay      (cfg_frame_delay),
-    .cfg_frame_delay_next (cfg_frame_delay_next),
     .cfg_fcw1             (cfg_fcw1),
     .cfg_fcw2             (cfg_fcw2),
     .cfg_shift            (cfg_shift),
@@ -132,7 +130,6 @@ module pimc #(
     .wr_ptr               (wr_ptr),
     .cfg_delay            (cfg_delay),
     .cfg_frame_delay      (cfg_frame_delay),
-    .cfg_frame_delay_next (cfg_frame_delay_next),
     .cfg_shift            (cfg_shift),
     .trk_snap_req         (trk_snap_req),
     .trk_snap_src         (trk_snap_src),

@@ -11,7 +11,6 @@ module pimc_sequencer (
   input  logic [7:0]  wr_ptr,
   input  logic [31:0] cfg_delay,
   input  logic [7:0]  cfg_frame_delay,
-  input  logic [7:0]  cfg_frame_delay_next,
   input  logic [15:0] cfg_shift,
 
   input  logic        trk_snap_req,
@@ -56,8 +55,19 @@ module pimc_sequencer (
   logic         due;
 
   assign taps      = {line, tx_accept};
-  assign due       = taps[cfg_frame_delay];
+  assign due       = taps[frame_delay];
   assign line_busy = newest != 8'd255;
+
+  // The tap and the window count use the delay one edge late, so that the
+  // count starts from registers and not from the packet decode
+  logic [7:0] frame_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      frame_delay <= 8'd0;
+    else
+      frame_delay <= cfg_frame_delay;
+  end
 
   pimc_clock_gate u_line_gate (
     .clk         (clk),
@@ -87,9 +97,9 @@ module pimc_sequencer (
 
   // The strobe at the tap belongs to the sample that is as many places
   // behind the write pointer as there are strobes between it and the
-  // input. The count is taken one cycle ahead with the next frame delay,
-  // so that a delay change with samples in flight still pairs each frame
-  // with its own sample.
+  // input. The count is taken one cycle ahead with the delay that the tap
+  // will use, so that a delay change with samples in flight still pairs
+  // each frame with its own sample.
   logic [254:0] next_line;
   logic [254:0] window;
   logic [63:0]  window_groups;
@@ -100,19 +110,25 @@ module pimc_sequencer (
   assign next_line = {line[253:0], tx_accept};
 
   // Accepted strobes are at least 4 cycles apart, so each group of four
-  // places holds one at most
+  // places holds one at most. The new strobe joins after the popcount,
+  // since it arrives late from the transmit port.
+  logic [6:0] behind_line;
+
   always_comb begin
     for (int k = 0; k < 255; k++)
-      window[k] = next_line[k] && 8'(k) < cfg_frame_delay_next;
-    for (int g = 0; g < 63; g++)
+      window[k] = next_line[k] && 8'(k) < cfg_frame_delay;
+    window_groups[0] = |window[3:1];
+    for (int g = 1; g < 63; g++)
       window_groups[g] = |window[4*g +: 4];
     window_groups[63] = |window[254:252];
   end
 
   pimc_popcount64 u_behind (
     .bits  (window_groups),
-    .count (behind_next)
+    .count (behind_line)
   );
+
+  assign behind_next = behind_line + {6'd0, window[0]};
 
   always_ff @(posedge line_clk) begin
     if (rst)

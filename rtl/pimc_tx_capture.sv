@@ -16,7 +16,6 @@ module pimc_tx_capture (
 
   output logic [31:0]  cfg_delay,
   output logic [7:0]   cfg_frame_delay,
-  output logic [7:0]   cfg_frame_delay_next,
   output logic [31:0]  cfg_fcw1,
   output logic [31:0]  cfg_fcw2,
   output logic [15:0]  cfg_shift,
@@ -147,16 +146,6 @@ module pimc_tx_capture (
         default : ;
       endcase
     end
-  end
-
-  // Frame delay as it will stand after the next edge
-  always_comb begin
-    if (rst)
-      cfg_frame_delay_next = 8'h00;
-    else if (write && address == 8'h04)
-      cfg_frame_delay_next = write_data[7:0];
-    else
-      cfg_frame_delay_next = cfg_frame_delay;
   end
 
   // Initialization command, one cycle wide

@@ -23,7 +23,7 @@ module tb_frames;
   logic [127:0] tx_sample;
   logic [31:0]  cfg_delay;
   logic [7:0]   cfg_frame_delay;
-  logic [7:0]   cfg_frame_delay_next;
+  logic [7:0]   delay_lag = 8'd0;
   logic [15:0]  cfg_shift;
   logic [7:0]   wr_ptr;
   logic         rd0_en;
@@ -69,7 +69,6 @@ module tb_frames;
     .tx_sample            (tx_sample),
     .cfg_delay            (cfg_delay),
     .cfg_frame_delay      (cfg_frame_delay),
-    .cfg_frame_delay_next (cfg_frame_delay_next),
     .cfg_fcw1             (),
     .cfg_fcw2             (),
     .cfg_shift            (cfg_shift),
@@ -93,7 +92,6 @@ module tb_frames;
     .wr_ptr               (wr_ptr),
     .cfg_delay            (cfg_delay),
     .cfg_frame_delay      (cfg_frame_delay),
-    .cfg_frame_delay_next (cfg_frame_delay_next),
     .cfg_shift            (cfg_shift),
     .trk_snap_req         (trk_snap_req),
     .trk_snap_src         (trk_snap_src),
@@ -224,7 +222,8 @@ module tb_frames;
       end
 
       // Frame start at edge c + 1
-      due = (c - int'(cfg_frame_delay) >= 0) ? accept_number[c - int'(cfg_frame_delay)] : -1;
+      due = (c - int'(delay_lag) >= 0) ? accept_number[c - int'(delay_lag)] : -1;
+      delay_lag = cfg_frame_delay;
       blocked = (c + 1) - last_start < 4;
       check("cnt_frame_overlap", cnt_frame_overlap, overlaps);
       check("frame_start", frame_start, due >= 0 && !blocked);

@@ -129,6 +129,7 @@ module tb_top_smoke;
 
     // Receive offset W = D + 13 pairs every sample
     packet(4'd1, 8'h04, 8'h00, 32'd20);
+    drive(1'b0, 1'b0, '0);
     samples(200, 33);
     repeat (60) drive(1'b0, 1'b0, '0);
     expect_status("paired", 16'd0, 16'd0);
@@ -142,7 +143,7 @@ module tb_top_smoke;
     readback.delete();
     packet(4'd2, 8'h02, 8'h17, 32'h0);
     repeat (8) drive(1'b0, 1'b0, '0);
-    if (readback.size() != 4)
+    if (readback.size() != 3)
       errors++;
     foreach (readback[i]) begin
       logic [63:0] word;

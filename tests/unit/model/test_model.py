@@ -212,14 +212,14 @@ class FrameDelayChange(unittest.TestCase):
     def test_overlap(self):
         stim = Stimulus(120)
         stim.sample(30, numbered_sample(0))
-        stim.write(31, pm.FRAME_DELAY, 2)
+        stim.write(31, pm.FRAME_DELAY, 3)
         stim.sample(34, numbered_sample(1))
         stim.packet(100, pm.OP_READ_STATUS, tag=3)
         outputs, trace = run(stim)
 
-        # Sample 0 meets the tap again at 33, two edges after its own frame
-        self.assertEqual([(event[1], event[3]) for event in events(trace, "frame")], [(31, 0), (37, 1)])
-        self.assertEqual([event[1] for event in events(trace, "overlap")], [33])
+        # Sample 0 meets the tap again at 34, three edges after its own frame
+        self.assertEqual([(event[1], event[3]) for event in events(trace, "frame")], [(31, 0), (38, 1)])
+        self.assertEqual([event[1] for event in events(trace, "overlap")], [34])
         self.assertEqual(status(outputs, 3)["FRAME_OVERLAP"], 1)
 
     def test_passed_tap(self):
