@@ -467,13 +467,18 @@ module pimc_tracker_datapath #(
       update_cycle <= update_cycle + 8'd1;
   end
 
+  // Each tap has its own decoded enable. Indexing the bank with write_tap
+  // makes Yosys write a part-select with a negative start, and Verilator
+  // returns all of it as unknown.
   always_ff @(posedge clk) begin
     if (rst) begin
       coefficients     <= '0;
       recursion_cycles <= '0;
     end else begin
-      if (sram_we && write_coef)
-        coefficients[24*write_tap +: 24] <= {coefficient(result_im), coefficient(result_re)};
+      for (int t = 0; t < TAPS; t++) begin
+        if (sram_we && write_coef && write_tap == 3'(t))
+          coefficients[24*t +: 24] <= {coefficient(result_im), coefficient(result_re)};
+      end
       if (sram_we && write_final)
         recursion_cycles <= {8'b0, update_cycle + 8'd1};
     end
