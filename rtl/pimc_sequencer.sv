@@ -53,6 +53,7 @@ module pimc_sequencer (
   logic         line_busy;
   logic         line_clk;
   logic         due;
+  logic [7:0]   frame_delay;
 
   assign taps      = {line, tx_accept};
   assign due       = taps[frame_delay];
@@ -60,8 +61,6 @@ module pimc_sequencer (
 
   // The tap and the window count use the delay one edge late, so that the
   // count starts from registers and not from the packet decode
-  logic [7:0] frame_delay;
-
   always_ff @(posedge clk) begin
     if (rst)
       frame_delay <= 8'd0;
