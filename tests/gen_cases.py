@@ -783,7 +783,7 @@ def case_delays_far():
 
 
 def case_converge():
-    """Convergence at SHIFT 5, the latency probe, and a restart by command."""
+    """Convergence at SHIFT 5, the latency probe, a restart by command and range ends."""
     s = Scenario("converge", seed=707)
     release = s.reset()
     s.phase("converge")
@@ -830,6 +830,7 @@ def case_converge():
         s.idle(5)
     s.read_status(0x9C)
     s.idle(12)
+    add_range_ends(s)
 
     def check():
         before = [s.coefficients(0x90 + source) for source in range(4)]
@@ -1041,6 +1042,161 @@ def case_random():
         expect(counters["UPDATES"] >= 1, s, "no commit after the last reset")
     s.checks.append(check)
     return s
+
+
+def small_sample(scenario, level_a, level_b):
+    """Random sample with separate levels for band A and band B."""
+    values = []
+    for level in (level_a, level_b, level_a, level_b):
+        radius = level * scenario.random.random() ** 0.5
+        point = cmath.rect(radius, scenario.random.uniform(-cmath.pi, cmath.pi))
+        values.append((clip16(point.real), clip16(point.imag)))
+    return tuple(values)
+
+
+def rotator_tie():
+    """Phase index and cross product of small size whose rotated real part
+    sits on a rounding boundary, with odd |sin| and odd imaginary part."""
+    for size in range(2, 32):
+        for index in range(1024):
+            cos, sin = arith.phasor(index)
+            if abs(sin) % 2 == 0:
+                continue
+            for pq in range(-size, size + 1, 2):
+                for pi in range(-size, size + 1):
+                    v = pi * cos - pq * sin
+                    if abs(pi) + abs(pq) == size and arith.rnd_sat(v, 15, 18) != arith.rnd_sat(v - 1, 15, 18):
+                        return index, (pi, pq)
+    raise AssertionError("no rotator tie found")
+
+
+def add_range_ends(s):
+    """Tracker and filter at the ends of their ranges, each after its own reset."""
+    zero = ((0, 0),) * 4
+    quiet = ((0, 0), (0, 0))
+
+    # First updates of every source from P0 at its floor of 1
+    s.reset()
+    s.phase("p0_floor")
+    s.configure(delays=(0, 1, 0, 0), frame_delay=7, fcw=(0x0C000000, 0x33000000))
+    s.write(model.TRK_P0, 1)
+    s.write(model.TRK_CTRL, 3)
+    ready(s, s.cursor)
+    s.set_echo(ECHO_PATH)
+    s.stream(300, "four")
+    s.drain()
+    for source in range(4):
+        s.read_coefficients(source, 0x10 + source)
+        s.idle(5)
+
+    # R at zero with tiny regressors, so that the R preload runs at its
+    # largest shift
+    release = s.reset()
+    s.phase("r_zero")
+    s.configure(delays=(0, 0, 1, 1), frame_delay=7, fcw=(0x05000000, 0x0B000000), shift=0xEEEE)
+    s.write(model.TRK_R, 0)
+    ready(s, release)
+    count = 1100
+    values = [small_sample(s, 160, 30000) for _ in range(count)]
+    noises = [((s.random.randint(-9000, 9000), s.random.randint(-9000, 9000)),
+               (s.random.randint(-9000, 9000), s.random.randint(-9000, 9000))) for _ in range(count)]
+    s.stream(count, "four", values=values, noises=noises)
+    s.drain()
+    for source in range(4):
+        s.read_coefficients(source, 0x20 + source)
+        s.idle(5)
+    s.read_status(0x24)
+    s.idle(8)
+
+    # Full-scale regressors with small R and P0 drive P so far down that Q
+    # counts, with Q at its reset value
+    s.reset()
+    s.phase("q_reset")
+    s.configure(delays=(0, 1, 0, 1), frame_delay=7, fcw=(0x07000000, 0x13000000), shift=0x0000)
+    s.write(model.TRK_R, 64)
+    s.write(model.TRK_P0, 16)
+    s.write(model.TRK_CTRL, 3)
+    ready(s, s.cursor)
+    s.set_echo(ECHO_PATH)
+    s.level = 30000
+    s.stream(900, "four")
+    s.level = 20000
+    s.drain()
+    for source in range(4):
+        s.read_coefficients(source, 0x28 + source)
+        s.idle(5)
+
+    # Source 0 learns an echo beyond the coefficient range at shift 0
+    release = s.reset()
+    s.phase("saturate")
+    s.configure(delays=(0, 0, 0, 0), frame_delay=7, fcw=(0, 0), shift=0xEEE0)
+    ready(s, release)
+    s.set_echo({0: [10 - 10j, 10 - 10j, 10 - 10j]})
+    for _ in range(8):
+        s.stream(256, "four", values=[small_sample(s, 4000, 20000) for _ in range(256)])
+        s.run_model()
+        learned = [event[4] for event in s.events("commit") if event[3] == 0 and event[1] > release]
+        if learned and all(abs(c) >= 1024 for part in learned[-1] for c in part):
+            break
+    s.write(model.TRK_CTRL, 0)
+    s.idle(3)
+    s.stream(80, "four", values=[small_sample(s, 4000, 20000) for _ in range(80)])
+    s.drain()
+    s.read_coefficients(0, 0x30)
+    s.idle(8)
+    s.set_echo({})
+    s.run_model()
+    bank = s.coefficients(0x30)
+    expect(all(abs(c.real) >= 1024 and abs(c.imag) >= 1024 for c in bank), s,
+           f"source 0 coefficients {bank} are not near full scale")
+
+    # Kernel square: 2·xi·xq just below a rounding point, then a large Y
+    # so that one LSB of S moves P
+    s.phase("square_round")
+    corner = (-32768, -32768)
+    for pair in ((63, 65), (65, 63), (46, 89), (62, 66), (44, 93), (64, -64), (-64, 64), (45, 91), (31, 132)):
+        s.stream(1, "four", values=[(pair, corner, (0, 0), (0, 0))], noises=[quiet])
+        s.stream(3, "four", values=[zero] * 3, noises=[quiet] * 3)
+
+    # Estimate just past saturation, with every product in the sign of its coefficient
+    s.phase("filter_sat")
+    s.write(model.SHIFT, 0xEEE6)
+    s.idle(3)
+    s.stream(3, "four", values=[zero] * 3, noises=[quiet] * 3)
+    aligned = []
+    for tap in (2, 1, 0):
+        real = 32767 if bank[tap].real > 0 else -32767
+        imag = 32767 if bank[tap].imag > 0 else -32767
+        aligned.append(((32767, 32767), (imag, real), (0, 0), (0, 0)))
+    s.stream(3, "four", values=aligned, noises=[quiet] * 3)
+    s.stream(3, "four", values=[zero] * 3, noises=[quiet] * 3)
+    s.write(model.SHIFT, 0xEEE0)
+    s.idle(3)
+
+    # Rotation on a rounding boundary at a fixed phase
+    s.phase("rotate_round")
+    index, (pi, pq) = rotator_tie()
+    product = arith.kernel((16384, 0), (4 * pi, -4 * pq))
+    expect(product == (pi, pq), s, f"kernel gives {product}, wanted {(pi, pq)}")
+    s.write(model.NCO_FCW1, index << 22)
+    s.idle(3)
+    s.stream(1, "four", values=[zero], noises=[quiet])
+
+    # The zero sample's frame starts eight edges after it and must still see FCW1
+    s.idle(8)
+    s.write(model.NCO_FCW1, 0)
+    s.idle(3)
+    tie = ((16384, 0), (4 * pi, -4 * pq), (0, 0), (0, 0))
+    s.stream(4, "four", values=[tie, zero, tie, zero], noises=[quiet] * 4)
+    s.drain()
+    s.read_status(0x31)
+    s.idle(12)
+
+    def check():
+        counters = s.status(0x24)
+        expect(counters["UPDATES"] >= 8, s, "too few commits with R at zero")
+        expect(counters["RX_UNPAIRED"] == 0 and counters["FRAME_UNPAIRED"] == 0, s, "unpaired words")
+    s.checks.append(check)
 
 
 CASES_ALL = (case_workload, case_nominal, case_commit, case_reset, case_delays,
