@@ -30,19 +30,27 @@ module pimc #(
   logic rst_tx;
   logic rst_history;
   logic rst_sequencer;
-  logic rst_datapath;
+  logic rst_kernel;
+  logic rst_nco;
+  logic rst_rotator;
+  logic rst_filter;
   logic rst_output;
   logic rst_tracker;
+  logic rst_tracker_release;
 
   pimc_reset_tree u_reset (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .rst_tx        (rst_tx),
-    .rst_history   (rst_history),
-    .rst_sequencer (rst_sequencer),
-    .rst_datapath  (rst_datapath),
-    .rst_output    (rst_output),
-    .rst_tracker   (rst_tracker)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .rst_tx              (rst_tx),
+    .rst_history         (rst_history),
+    .rst_sequencer       (rst_sequencer),
+    .rst_kernel          (rst_kernel),
+    .rst_nco             (rst_nco),
+    .rst_rotator         (rst_rotator),
+    .rst_filter          (rst_filter),
+    .rst_output          (rst_output),
+    .rst_tracker         (rst_tracker),
+    .rst_tracker_release (rst_tracker_release)
   );
 
   // =========================================================================
@@ -188,8 +196,8 @@ module pimc #(
   logic                   kernel_clear;
   logic [143:0]           kernel_p;
   logic                   nco_valid;
-  logic [8:0]             nco_index_cos;
-  logic [8:0]             nco_index_sin;
+  logic [15:0]            nco_cos;
+  logic [15:0]            nco_sin;
   logic                   nco_negate_cos;
   logic                   nco_negate_sin;
   logic                   rotate_valid;
@@ -213,7 +221,7 @@ module pimc #(
 
   pimc_kernel u_kernel (
     .clk           (clk),
-    .rst           (rst_datapath),
+    .rst           (rst_kernel),
     .scan_en       (scan_en),
     .hr_valid      (hr_valid),
     .hr_slot       (hr_slot),
@@ -240,7 +248,7 @@ module pimc #(
 
   pimc_nco u_nco (
     .clk            (clk),
-    .rst            (rst_datapath),
+    .rst            (rst_nco),
     .scan_en        (scan_en),
     .frame_start    (frame_start),
     .cfg_fcw1       (cfg_fcw1),
@@ -248,15 +256,15 @@ module pimc #(
     .hr_valid       (hr_valid),
     .hr_slot        (hr_slot),
     .nco_valid      (nco_valid),
-    .nco_index_cos  (nco_index_cos),
-    .nco_index_sin  (nco_index_sin),
+    .nco_cos        (nco_cos),
+    .nco_sin        (nco_sin),
     .nco_negate_cos (nco_negate_cos),
     .nco_negate_sin (nco_negate_sin)
   );
 
   pimc_rotator u_rotator (
     .clk            (clk),
-    .rst            (rst_datapath),
+    .rst            (rst_rotator),
     .scan_en        (scan_en),
     .kernel_valid   (kernel_valid),
     .kernel_slot    (kernel_slot),
@@ -266,8 +274,8 @@ module pimc #(
     .kernel_clear   (kernel_clear),
     .kernel_p       (kernel_p),
     .nco_valid      (nco_valid),
-    .nco_index_cos  (nco_index_cos),
-    .nco_index_sin  (nco_index_sin),
+    .nco_cos        (nco_cos),
+    .nco_sin        (nco_sin),
     .nco_negate_cos (nco_negate_cos),
     .nco_negate_sin (nco_negate_sin),
     .rotate_valid   (rotate_valid),
@@ -283,7 +291,7 @@ module pimc #(
     .TAPS (TAPS)
   ) u_filter (
     .clk           (clk),
-    .rst           (rst_datapath),
+    .rst           (rst_filter),
     .scan_en       (scan_en),
     .square_valid   (square_valid),
     .square_slot    (square_slot),
@@ -364,6 +372,7 @@ module pimc #(
   ) u_tracker (
     .clk              (clk),
     .rst              (rst_tracker),
+    .rst_release      (rst_tracker_release),
     .scan_en          (scan_en),
     .cfg_trk_r        (cfg_trk_r),
     .cfg_trk_q        (cfg_trk_q),

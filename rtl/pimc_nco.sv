@@ -15,8 +15,8 @@ module pimc_nco (
   input  logic [1:0]  hr_slot,
 
   output logic        nco_valid,
-  output logic [8:0]  nco_index_cos,
-  output logic [8:0]  nco_index_sin,
+  output logic [15:0] nco_cos,
+  output logic [15:0] nco_sin,
   output logic        nco_negate_cos,
   output logic        nco_negate_sin
 );
@@ -58,7 +58,7 @@ module pimc_nco (
   // Slot pipeline
   // ==========================================================================
   // The next frame can start four cycles later, so each slot carries its own
-  // index down to the rotator's table stage.
+  // index down to the table stage.
   logic [3:0] valid;
 
   always_ff @(posedge clk) begin
@@ -73,54 +73,89 @@ module pimc_nco (
 
   logic       clk_slot_read;
   logic       clk_slot_square;
-  logic       clk_slot_cross;
   logic [9:0] index_read;
   logic [9:0] index_square;
-  logic [9:0] index_cross;
 
   pimc_clock_gate u_gate_slot_read   (.clk(clk), .enable(hr_valid | rst), .test_enable(scan_en), .gclk(clk_slot_read));
   pimc_clock_gate u_gate_slot_square (.clk(clk), .enable(valid[0] | rst), .test_enable(scan_en), .gclk(clk_slot_square));
-  pimc_clock_gate u_gate_slot_cross  (.clk(clk), .enable(valid[1] | rst), .test_enable(scan_en), .gclk(clk_slot_cross));
 
   // Odd slots belong to kernel 2
   always_ff @(posedge clk_slot_read)   index_read   <= hr_slot[0] ? frame_index2 : frame_index1;
   always_ff @(posedge clk_slot_square) index_square <= index_read;
-  always_ff @(posedge clk_slot_cross)  index_cross  <= index_square;
 
   // ==========================================================================
-  // Quadrant mapping
+  // Table lookup
   // ==========================================================================
   // Odd quadrants swap the two table reads, and the sign of each part
-  // follows the quadrant. The swap is left to the table cycle, so that the
-  // table decoders hang on a multiplexer and not on these registers. There
-  // is one register set per part, each behind its own clock gate.
-  logic [1:0] quadrant_cos;
-  logic [8:0] near_cos;
-  logic [8:0] far_cos;
-  logic [1:0] quadrant_sin;
-  logic [8:0] near_sin;
-  logic [8:0] far_sin;
-  logic       clk_table_cos;
-  logic       clk_table_sin;
+  // follows the quadrant. Each part keeps its own copy of both addresses
+  // and of the swap, and the swap is left to the lookup cycle, so that the
+  // table decoders hang on a multiplexer and not on registers.
+  //
+  // Address bit 0 is the offset's bit 0 in both quadrant cases, so it would
+  // reach every decoder straight from a register. The table is read at the
+  // even and the odd address instead, and bit 0 selects between the two
+  // words from two register copies, one per byte.
+  logic clk_table;
 
-  pimc_clock_gate u_gate_table_cos (.clk(clk), .enable(valid[2] | rst), .test_enable(scan_en), .gclk(clk_table_cos));
-  pimc_clock_gate u_gate_table_sin (.clk(clk), .enable(valid[2] | rst), .test_enable(scan_en), .gclk(clk_table_sin));
+  pimc_clock_gate u_gate_table (.clk(clk), .enable(valid[1] | rst), .test_enable(scan_en), .gclk(clk_table));
 
-  always_ff @(posedge clk_table_cos) begin
-    quadrant_cos <= index_cross[9:8];
-    near_cos     <= {1'b0, index_cross[7:0]};
-    far_cos      <= 9'd256 - {1'b0, index_cross[7:0]};
+  logic [1:0][15:0] magnitude;
+  logic [1:0]       negate;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0]       far_offset;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign far_offset = 9'd256 - {1'b0, index_square[7:0]};
+
+  // Part 0 is the cosine, which reads 256 - i in odd quadrants and is
+  // negative in quadrants 1 and 2. Part 1 is the sine, which reads 256 - i
+  // in even quadrants and is negative in quadrants 2 and 3.
+  for (genvar part = 0; part < 2; part++) begin : g_part
+    logic [7:0]  near_pair;
+    logic [7:0]  far_pair;
+    logic        far_even;
+    logic        far_odd;
+    logic        odd_low;
+    logic        odd_high;
+    logic        negate_table;
+    logic [7:0]  pair_even;
+    logic [7:0]  pair_odd;
+    logic [15:0] value_even;
+    logic [15:0] value_odd;
+    logic        clk_lookup;
+    logic [15:0] word;
+    logic        word_negate;
+
+    (* keep *) always_ff @(posedge clk_table) near_pair <= {1'b0, index_square[7:1]};
+    (* keep *) always_ff @(posedge clk_table) far_pair  <= far_offset[8:1];
+    (* keep *) always_ff @(posedge clk_table) far_even  <= index_square[8] ^ 1'(part);
+    (* keep *) always_ff @(posedge clk_table) far_odd   <= index_square[8] ^ 1'(part);
+    (* keep *) always_ff @(posedge clk_table) odd_low  <= index_square[0];
+    (* keep *) always_ff @(posedge clk_table) odd_high <= index_square[0];
+
+    always_ff @(posedge clk_table) negate_table <= index_square[9] ^ (index_square[8] & (part == 0));
+
+    assign pair_even = far_even ? far_pair : near_pair;
+    assign pair_odd  = far_odd ? far_pair : near_pair;
+
+    pimc_phasor_rom u_rom_even (.index({pair_even, 1'b0}), .value(value_even));
+    pimc_phasor_rom u_rom_odd  (.index({pair_odd, 1'b1}), .value(value_odd));
+
+    pimc_clock_gate u_gate_lookup (.clk(clk), .enable(valid[2] | rst), .test_enable(scan_en), .gclk(clk_lookup));
+
+    always_ff @(posedge clk_lookup) begin
+      word[7:0]   <= odd_low ? value_odd[7:0] : value_even[7:0];
+      word[15:8]  <= odd_high ? value_odd[15:8] : value_even[15:8];
+      word_negate <= negate_table;
+    end
+
+    assign magnitude[part] = word;
+    assign negate[part]    = word_negate;
   end
 
-  always_ff @(posedge clk_table_sin) begin
-    quadrant_sin <= index_cross[9:8];
-    near_sin     <= {1'b0, index_cross[7:0]};
-    far_sin      <= 9'd256 - {1'b0, index_cross[7:0]};
-  end
-
-  assign nco_index_cos  = quadrant_cos[0] ? far_cos : near_cos;
-  assign nco_index_sin  = quadrant_sin[0] ? near_sin : far_sin;
-  assign nco_negate_cos = quadrant_cos[1] ^ quadrant_cos[0];
-  assign nco_negate_sin = quadrant_sin[1];
+  assign nco_cos        = magnitude[0];
+  assign nco_sin        = magnitude[1];
+  assign nco_negate_cos = negate[0];
+  assign nco_negate_sin = negate[1];
 
 endmodule

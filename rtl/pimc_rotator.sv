@@ -16,8 +16,8 @@ module pimc_rotator (
   input  logic [143:0] kernel_p,
 
   input  logic         nco_valid,
-  input  logic [8:0]   nco_index_cos,
-  input  logic [8:0]   nco_index_sin,
+  input  logic [15:0]  nco_cos,
+  input  logic [15:0]  nco_sin,
   input  logic         nco_negate_cos,
   input  logic         nco_negate_sin,
 
@@ -44,20 +44,15 @@ module pimc_rotator (
   end
 
   // ==========================================================================
-  // Phasor table and recoding, alongside the cross product's second half
+  // Phasor recoding, alongside the cross product's second half
   // ==========================================================================
-  logic [15:0] cos_magnitude;
-  logic [15:0] sin_magnitude;
   logic [23:0] recode_cos;
   logic [23:0] recode_sin;
   logic [23:0] digits_cos;
   logic [23:0] digits_sin;
 
-  pimc_phasor_rom u_rom_cos (.index(nco_index_cos), .value(cos_magnitude));
-  pimc_phasor_rom u_rom_sin (.index(nco_index_sin), .value(sin_magnitude));
-
-  pimc_booth_recode #(.WIDTH(16)) u_recode_cos (.multiplier(cos_magnitude), .digits(recode_cos));
-  pimc_booth_recode #(.WIDTH(16)) u_recode_sin (.multiplier(sin_magnitude), .digits(recode_sin));
+  pimc_booth_recode #(.WIDTH(16)) u_recode_cos (.multiplier(nco_cos), .digits(recode_cos));
+  pimc_booth_recode #(.WIDTH(16)) u_recode_sin (.multiplier(nco_sin), .digits(recode_sin));
 
   // A negative phasor part negates every digit
   assign digits_cos = recode_cos ^ {8{2'b00, nco_negate_cos}};

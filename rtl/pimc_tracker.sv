@@ -7,6 +7,7 @@ module pimc_tracker #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               rst_release,
   input  logic               scan_en,
 
   // Configuration
@@ -51,18 +52,13 @@ module pimc_tracker #(
 
   // The first edge after the local reset starts an initialization, as does
   // a command
-  logic       reset_before;
   logic       init_start;
   logic       ready;
   logic       init_active;
   logic [5:0] init_count;
   logic       ready_next;
 
-  always_ff @(posedge clk) begin
-    reset_before <= rst;
-  end
-
-  assign init_start = trk_init_cmd | (reset_before & ~rst);
+  assign init_start = trk_init_cmd | rst_release;
   assign ready_next = ready | (init_active & (init_count == 6'd62));
 
   always_ff @(posedge clk) begin
@@ -148,6 +144,20 @@ module pimc_tracker #(
       frames_since <= frames_since + 6'd1;
   end
 
+  // Capture enables of the update inputs, one copy per load group. A copy
+  // is high in every cycle that can bring the residual, and the engine's
+  // clock gate passes only the edge that starts an update, a cancel or a
+  // reset, so the extra captures are never used.
+  logic [10:0] capture;
+
+  for (genvar g = 0; g < 11; g++) begin : g_capture
+    logic capture_copy;
+
+    (* keep *) always_ff @(posedge clk) capture_copy <= snap_wait & (wait_count == 4'd11);
+
+    assign capture[g] = capture_copy;
+  end
+
   assign trk_snap_req   = snap_armed & cfg_trk_enable;
   assign trk_snap_src   = next_source;
   assign trk_commit_req = commit_req;
@@ -197,10 +207,10 @@ module pimc_tracker #(
   logic       read_scan_first;
   logic       read_scan_last;
   logic       op_valid;
-  logic [2:0] op_a_select;
-  logic [3:0] op_a_index;
-  logic [2:0] op_b_select;
-  logic [3:0] op_b_index;
+  logic [4*TAPS+3:0] op_a_pick_low;
+  logic [4*TAPS+3:0] op_a_pick_high;
+  logic [4*TAPS+3:0] op_b_pick_low;
+  logic [4*TAPS+3:0] op_b_pick_high;
   logic       op_negate;
   logic       op_first;
   logic       op_last;
@@ -228,10 +238,10 @@ module pimc_tracker #(
     .read_scan_first      (read_scan_first),
     .read_scan_last       (read_scan_last),
     .op_valid             (op_valid),
-    .op_a_select          (op_a_select),
-    .op_a_index           (op_a_index),
-    .op_b_select          (op_b_select),
-    .op_b_index           (op_b_index),
+    .op_a_pick_low        (op_a_pick_low),
+    .op_a_pick_high       (op_a_pick_high),
+    .op_b_pick_low        (op_b_pick_low),
+    .op_b_pick_high       (op_b_pick_high),
     .op_negate            (op_negate),
     .op_first             (op_first),
     .op_last              (op_last),
@@ -255,6 +265,7 @@ module pimc_tracker #(
     .rst                  (rst),
     .cancel               (init_start),
     .start                (update_start),
+    .capture              (capture),
     .init                 (init_start),
     .update_source        (update_source),
     .done                 (done),
@@ -271,10 +282,10 @@ module pimc_tracker #(
     .read_scan_first      (read_scan_first),
     .read_scan_last       (read_scan_last),
     .op_valid             (op_valid),
-    .op_a_select          (op_a_select),
-    .op_a_index           (op_a_index),
-    .op_b_select          (op_b_select),
-    .op_b_index           (op_b_index),
+    .op_a_pick_low        (op_a_pick_low),
+    .op_a_pick_high       (op_a_pick_high),
+    .op_b_pick_low        (op_b_pick_low),
+    .op_b_pick_high       (op_b_pick_high),
     .op_negate            (op_negate),
     .op_first             (op_first),
     .op_last              (op_last),

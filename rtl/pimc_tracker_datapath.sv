@@ -11,6 +11,7 @@ module pimc_tracker_datapath #(
 
   // Update start and initialization
   input  logic             start,
+  input  logic [10:0]      capture,
   input  logic             init,
   input  logic [1:0]       update_source,
   input  logic             done,
@@ -29,10 +30,10 @@ module pimc_tracker_datapath #(
   input  logic             read_scan_first,
   input  logic             read_scan_last,
   input  logic             op_valid,
-  input  logic [2:0]       op_a_select,
-  input  logic [3:0]       op_a_index,
-  input  logic [2:0]       op_b_select,
-  input  logic [3:0]       op_b_index,
+  input  logic [4*TAPS+3:0] op_a_pick_low,
+  input  logic [4*TAPS+3:0] op_a_pick_high,
+  input  logic [4*TAPS+3:0] op_b_pick_low,
+  input  logic [4*TAPS+3:0] op_b_pick_high,
   input  logic             op_negate,
   input  logic             op_first,
   input  logic             op_last,
@@ -56,19 +57,6 @@ module pimc_tracker_datapath #(
 );
 
   localparam int T2 = 2 * TAPS;
-
-  localparam logic [2:0] A_WORD_RE  = 3'd1;
-  localparam logic [2:0] A_WORD_IM  = 3'd2;
-  localparam logic [2:0] A_MANTISSA = 3'd3;
-  localparam logic [2:0] A_RECIP    = 3'd4;
-  localparam logic [2:0] A_U        = 3'd5;
-  localparam logic [2:0] A_GAIN     = 3'd6;
-
-  localparam logic [2:0] B_X        = 3'd0;
-  localparam logic [2:0] B_U        = 3'd1;
-  localparam logic [2:0] B_RECIP    = 3'd2;
-  localparam logic [2:0] B_CORR     = 3'd3;
-  localparam logic [2:0] B_RESIDUAL = 3'd4;
 
   localparam logic [2:0] W_WORD_RE  = 3'd1;
   localparam logic [2:0] W_WORD_IM  = 3'd2;
@@ -128,14 +116,31 @@ module pimc_tracker_datapath #(
   logic [3:0]  shift_s;
   logic [4:0]  norm_g;
 
+  // Each group of at most eleven bits has its own copy of the capture enable
   always_ff @(posedge clk) begin
-    if (start) begin
-      residual_re   <= residual[19:0];
-      residual_im   <= residual[39:20];
-      noise_r       <= cfg_r;
-      noise_q       <= cfg_q;
-      shift_s       <= snap_shift;
-      norm_g        <= snap_norm;
+    if (capture[0])
+      residual_re[9:0] <= residual[9:0];
+    if (capture[1])
+      residual_re[19:10] <= residual[19:10];
+    if (capture[2])
+      residual_im[9:0] <= residual[29:20];
+    if (capture[3])
+      residual_im[19:10] <= residual[39:30];
+    if (capture[4])
+      noise_r[10:0] <= cfg_r[10:0];
+    if (capture[5])
+      noise_r[21:11] <= cfg_r[21:11];
+    if (capture[6])
+      noise_r[31:22] <= cfg_r[31:22];
+    if (capture[7])
+      noise_q[10:0] <= cfg_q[10:0];
+    if (capture[8])
+      noise_q[21:11] <= cfg_q[21:11];
+    if (capture[9])
+      noise_q[31:22] <= cfg_q[31:22];
+    if (capture[10]) begin
+      shift_s <= snap_shift;
+      norm_g  <= snap_norm;
     end
   end
 
@@ -319,7 +324,6 @@ module pimc_tracker_datapath #(
   logic [6:0]        scale;
   logic [6:0]        scale_step;
   logic [6:0]        coef_out;
-  logic [6:0]        coef_lift;
   logic [8:0]        noise_shift;
   logic signed [8:0] coef_shift;
 
@@ -331,9 +335,12 @@ module pimc_tracker_datapath #(
       scale      <= position - 7'd31;
       scale_step <= 7'($signed({1'b0, position}) - 8'sd31 + step);
       coef_out   <= coef_shift[8] ? 7'd0 : coef_shift[6:0];
-      coef_lift  <= coef_shift[8] ? 7'(-coef_shift) : 7'd0;
     end
   end
+
+  logic [6:0] coef_lift;
+
+  assign coef_lift = coef_shift[8] ? 7'(-coef_shift) : 7'd0;
 
   // =========================================================================
   // Result registers
@@ -402,24 +409,51 @@ module pimc_tracker_datapath #(
   end
 
   // The residual is raised where the coefficient step would need a left
-  // shift of the products
+  // shift of the products. A nonzero value saturates when the lift exceeds
+  // 12 plus its redundant sign bits, which the residual gives long before
+  // the lift, so the lift itself only drives a 32-bit shifter.
   function automatic logic [31:0] lift_residual(input logic [19:0] value, input logic [6:0] lift);
-    logic [51:0] wide;
-    logic [51:0] shifted;
-    wide    = {{32{value[19]}}, value};
-    shifted = wide << lift;
-    if (lift > 7'd32 && value != 20'd0)
+    logic [18:0] magnitude;
+    logic [6:0]  room;
+    logic [31:0] wide;
+    magnitude = value[18:0] ^ {19{value[19]}};
+    room      = 7'd31;
+    for (int k = 0; k < 19; k++) begin
+      if (magnitude[k])
+        room = 7'(30 - k);
+    end
+    wide = {{12{value[19]}}, value};
+    if (value != 20'd0 && lift > room)
       return value[19] ? 32'h8000_0000 : 32'h7FFF_FFFF;
-    if (shifted[51:31] != {21{shifted[31]}})
-      return value[19] ? 32'h8000_0000 : 32'h7FFF_FFFF;
-    return shifted[31:0];
+    return wide << lift[4:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (lift_load) begin
-      residual_op_re <= lift_residual(residual_re, coef_lift);
-      residual_op_im <= lift_residual(residual_im, coef_lift);
+  // The lift has one copy per byte of each lifted part
+  for (genvar q = 0; q < 4; q++) begin : g_lift
+    logic [6:0]  lift_re;
+    logic [6:0]  lift_im;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] lifted_re;
+    logic [31:0] lifted_im;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [7:0]  byte_re;
+    logic [7:0]  byte_im;
+
+    (* keep *) always_ff @(posedge clk) if (seed_load) lift_re <= coef_lift;
+    (* keep *) always_ff @(posedge clk) if (seed_load) lift_im <= coef_lift;
+
+    assign lifted_re = lift_residual(residual_re, lift_re);
+    assign lifted_im = lift_residual(residual_im, lift_im);
+
+    always_ff @(posedge clk) begin
+      if (lift_load) begin
+        byte_re <= lifted_re[8*q +: 8];
+        byte_im <= lifted_im[8*q +: 8];
+      end
     end
+
+    assign residual_op_re[8*q +: 8] = byte_re;
+    assign residual_op_im[8*q +: 8] = byte_im;
   end
 
   // Writes of P and c words, eight edges after their last operation
@@ -496,29 +530,67 @@ module pimc_tracker_datapath #(
   logic [6:0]  preload_shift;
   logic [6:0]  out_shift;
 
-  assign snap_part = snap_z[18*op_b_index +: 18];
-  assign regressor = {snap_part, 14'b0} << norm_g;
+  // Both operands are AND-ORs of one-hot picks. The low pick copy serves
+  // the low half of the operand and of the regressor part, the high copy
+  // the high halves. With no part picked the regressor is zero.
+  localparam int PICK_WORD_RE  = 2 * T2;
+  localparam int PICK_WORD_IM  = 2 * T2 + 1;
+  localparam int PICK_MANTISSA = 2 * T2 + 2;
+  localparam int PICK_A_RECIP  = 2 * T2 + 3;
 
   always_comb begin
-    case (op_a_select)
-      A_WORD_RE:  operand_a = word[31:0];
-      A_WORD_IM:  operand_a = word[63:32];
-      A_MANTISSA: operand_a = mantissa;
-      A_RECIP:    operand_a = recip;
-      A_U:        operand_a = u_file[op_a_index[$clog2(T2)-1:0]];
-      A_GAIN:     operand_a = gain_file[op_a_index[$clog2(T2)-1:0]];
-      default:    operand_a = '0;
-    endcase
+    operand_a = '0;
+    for (int p = 0; p < T2; p++) begin
+      operand_a[15:0]  = operand_a[15:0] | (u_file[p][15:0] & {16{op_a_pick_low[p]}})
+                       | (gain_file[p][15:0] & {16{op_a_pick_low[T2+p]}});
+      operand_a[31:16] = operand_a[31:16] | (u_file[p][31:16] & {16{op_a_pick_high[p]}})
+                       | (gain_file[p][31:16] & {16{op_a_pick_high[T2+p]}});
+    end
 
-    case (op_b_select)
-      B_X:        operand_b = regressor;
-      B_U:        operand_b = u_file[op_b_index[$clog2(T2)-1:0]];
-      B_RECIP:    operand_b = recip;
-      B_CORR:     operand_b = correction;
-      B_RESIDUAL: operand_b = op_b_index[0] ? residual_op_im : residual_op_re;
-      default:    operand_b = '0;
-    endcase
+    operand_a[15:0] = operand_a[15:0]
+                    | (word[15:0] & {16{op_a_pick_low[PICK_WORD_RE]}})
+                    | (word[47:32] & {16{op_a_pick_low[PICK_WORD_IM]}})
+                    | (mantissa[15:0] & {16{op_a_pick_low[PICK_MANTISSA]}})
+                    | (recip[15:0] & {16{op_a_pick_low[PICK_A_RECIP]}});
+    operand_a[31:16] = operand_a[31:16]
+                     | (word[31:16] & {16{op_a_pick_high[PICK_WORD_RE]}})
+                     | (word[63:48] & {16{op_a_pick_high[PICK_WORD_IM]}})
+                     | (mantissa[31:16] & {16{op_a_pick_high[PICK_MANTISSA]}})
+                     | (recip[31:16] & {16{op_a_pick_high[PICK_A_RECIP]}});
+  end
 
+  localparam int PICK_RECIP    = 2 * T2;
+  localparam int PICK_CORR     = 2 * T2 + 1;
+  localparam int PICK_RESIDUAL = 2 * T2 + 2;
+
+  logic [31:0] picked_b;
+
+  always_comb begin
+    snap_part = '0;
+    picked_b  = '0;
+    for (int p = 0; p < T2; p++) begin
+      snap_part[8:0]  = snap_part[8:0] | (snap_z[18*p +: 9] & {9{op_b_pick_low[p]}});
+      snap_part[17:9] = snap_part[17:9] | (snap_z[18*p+9 +: 9] & {9{op_b_pick_high[p]}});
+      picked_b[15:0]  = picked_b[15:0] | (u_file[p][15:0] & {16{op_b_pick_low[T2+p]}});
+      picked_b[31:16] = picked_b[31:16] | (u_file[p][31:16] & {16{op_b_pick_high[T2+p]}});
+    end
+
+    picked_b[15:0] = picked_b[15:0]
+                   | (recip[15:0] & {16{op_b_pick_low[PICK_RECIP]}})
+                   | (correction[15:0] & {16{op_b_pick_low[PICK_CORR]}})
+                   | (residual_op_re[15:0] & {16{op_b_pick_low[PICK_RESIDUAL]}})
+                   | (residual_op_im[15:0] & {16{op_b_pick_low[PICK_RESIDUAL+1]}});
+    picked_b[31:16] = picked_b[31:16]
+                    | (recip[31:16] & {16{op_b_pick_high[PICK_RECIP]}})
+                    | (correction[31:16] & {16{op_b_pick_high[PICK_CORR]}})
+                    | (residual_op_re[31:16] & {16{op_b_pick_high[PICK_RESIDUAL]}})
+                    | (residual_op_im[31:16] & {16{op_b_pick_high[PICK_RESIDUAL+1]}});
+  end
+
+  assign regressor = {snap_part, 14'b0} << norm_g;
+  assign operand_b = regressor | picked_b;
+
+  always_comb begin
     case (op_word_select)
       W_WORD_RE: preload_word = word[31:0];
       W_WORD_IM: preload_word = word[63:32];

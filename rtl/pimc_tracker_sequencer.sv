@@ -25,10 +25,10 @@ module pimc_tracker_sequencer #(
 
   // Operation for the MAC operand registers at the next edge
   output logic       op_valid,
-  output logic [2:0] op_a_select,
-  output logic [3:0] op_a_index,
-  output logic [2:0] op_b_select,
-  output logic [3:0] op_b_index,
+  output logic [4*TAPS+3:0] op_a_pick_low,
+  output logic [4*TAPS+3:0] op_a_pick_high,
+  output logic [4*TAPS+3:0] op_b_pick_low,
+  output logic [4*TAPS+3:0] op_b_pick_high,
   output logic       op_negate,
   output logic       op_first,
   output logic       op_last,
@@ -516,11 +516,48 @@ module pimc_tracker_sequencer #(
     delay_3[$bits(operation_t)-2:0] <= delay_2[$bits(operation_t)-2:0];
   end
 
+  // Operand selects, decoded from the second delay stage into one-hot
+  // form, in one copy for each half of the operand. Operand A picks u
+  // entries, gain entries, the word's real and imaginary part, mantissa and
+  // reciprocal. Operand B picks regressor parts, u entries, reciprocal,
+  // correction and the residual's real and imaginary part.
+  localparam int PICKS = 2 * T2 + 4;
+  localparam int INDEX = $clog2(T2);
+
+  logic [PICKS-1:0] a_pick_next;
+  logic [PICKS-1:0] a_pick_low;
+  logic [PICKS-1:0] a_pick_high;
+  logic [PICKS-1:0] b_pick_next;
+  logic [PICKS-1:0] b_pick_low;
+  logic [PICKS-1:0] b_pick_high;
+
+  always_comb begin
+    for (int p = 0; p < T2; p++) begin
+      a_pick_next[p]      = (delay_2.a_select == A_U) && (delay_2.a_index[INDEX-1:0] == INDEX'(p));
+      a_pick_next[T2 + p] = (delay_2.a_select == A_GAIN) && (delay_2.a_index[INDEX-1:0] == INDEX'(p));
+      b_pick_next[p]      = (delay_2.b_select == B_X) && (delay_2.b_index == 4'(p));
+      b_pick_next[T2 + p] = (delay_2.b_select == B_U) && (delay_2.b_index[INDEX-1:0] == INDEX'(p));
+    end
+    a_pick_next[2*T2]     = (delay_2.a_select == A_WORD_RE);
+    a_pick_next[2*T2 + 1] = (delay_2.a_select == A_WORD_IM);
+    a_pick_next[2*T2 + 2] = (delay_2.a_select == A_MANTISSA);
+    a_pick_next[2*T2 + 3] = (delay_2.a_select == A_RECIP);
+    b_pick_next[2*T2]     = (delay_2.b_select == B_RECIP);
+    b_pick_next[2*T2 + 1] = (delay_2.b_select == B_CORR);
+    b_pick_next[2*T2 + 2] = (delay_2.b_select == B_RESIDUAL) && !delay_2.b_index[0];
+    b_pick_next[2*T2 + 3] = (delay_2.b_select == B_RESIDUAL) && delay_2.b_index[0];
+  end
+
+  (* keep *) always_ff @(posedge clk) a_pick_low  <= a_pick_next;
+  (* keep *) always_ff @(posedge clk) a_pick_high <= a_pick_next;
+  (* keep *) always_ff @(posedge clk) b_pick_low  <= b_pick_next;
+  (* keep *) always_ff @(posedge clk) b_pick_high <= b_pick_next;
+
+  assign op_a_pick_low        = a_pick_low;
+  assign op_a_pick_high       = a_pick_high;
+  assign op_b_pick_low        = b_pick_low;
+  assign op_b_pick_high       = b_pick_high;
   assign op_valid             = delay_3.valid;
-  assign op_a_select          = delay_3.a_select;
-  assign op_a_index           = delay_3.a_index;
-  assign op_b_select          = delay_3.b_select;
-  assign op_b_index           = delay_3.b_index;
   assign op_negate            = delay_3.negate;
   assign op_first             = delay_3.first;
   assign op_last              = delay_3.last;

@@ -33,14 +33,18 @@ module tb_tx_capture;
   always #5 clk = ~clk;
 
   pimc_reset_tree u_reset (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .rst_tx        (rst_tx),
-    .rst_history   (),
-    .rst_sequencer (),
-    .rst_datapath  (),
-    .rst_output    (),
-    .rst_tracker   ()
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .rst_tx              (rst_tx),
+    .rst_history         (),
+    .rst_sequencer       (),
+    .rst_kernel          (),
+    .rst_nco             (),
+    .rst_rotator         (),
+    .rst_filter          (),
+    .rst_output          (),
+    .rst_tracker         (),
+    .rst_tracker_release ()
   );
 
   pimc_tx_capture dut (

@@ -37,8 +37,8 @@ module chain_tb;
   logic               kernel_clear;
   logic [143:0]       kernel_p;
   logic               nco_valid;
-  logic [8:0]         nco_index_cos;
-  logic [8:0]         nco_index_sin;
+  logic [15:0]        nco_cos;
+  logic [15:0]        nco_sin;
   logic               nco_negate_cos;
   logic               nco_negate_sin;
   logic               rotate_valid;
@@ -96,8 +96,8 @@ module chain_tb;
     .hr_valid       (hr_valid),
     .hr_slot        (hr_slot),
     .nco_valid      (nco_valid),
-    .nco_index_cos  (nco_index_cos),
-    .nco_index_sin  (nco_index_sin),
+    .nco_cos        (nco_cos),
+    .nco_sin        (nco_sin),
     .nco_negate_cos (nco_negate_cos),
     .nco_negate_sin (nco_negate_sin)
   );
@@ -114,8 +114,8 @@ module chain_tb;
     .kernel_clear   (kernel_clear),
     .kernel_p       (kernel_p),
     .nco_valid      (nco_valid),
-    .nco_index_cos  (nco_index_cos),
-    .nco_index_sin  (nco_index_sin),
+    .nco_cos        (nco_cos),
+    .nco_sin        (nco_sin),
     .nco_negate_cos (nco_negate_cos),
     .nco_negate_sin (nco_negate_sin),
     .rotate_valid   (rotate_valid),

@@ -17,8 +17,8 @@ module rotator_tb;
   logic         hr_valid;
   logic [1:0]   hr_slot;
   logic         nco_valid;
-  logic [8:0]   nco_index_cos;
-  logic [8:0]   nco_index_sin;
+  logic [15:0]  nco_cos;
+  logic [15:0]  nco_sin;
   logic         nco_negate_cos;
   logic         nco_negate_sin;
   logic         kernel_valid;
@@ -42,8 +42,8 @@ module rotator_tb;
     .hr_valid       (hr_valid),
     .hr_slot        (hr_slot),
     .nco_valid      (nco_valid),
-    .nco_index_cos  (nco_index_cos),
-    .nco_index_sin  (nco_index_sin),
+    .nco_cos        (nco_cos),
+    .nco_sin        (nco_sin),
     .nco_negate_cos (nco_negate_cos),
     .nco_negate_sin (nco_negate_sin)
   );
@@ -60,8 +60,8 @@ module rotator_tb;
     .kernel_clear   (kernel_info[8]),
     .kernel_p       ({4{kernel_value}}),
     .nco_valid      (nco_valid),
-    .nco_index_cos  (nco_index_cos),
-    .nco_index_sin  (nco_index_sin),
+    .nco_cos        (nco_cos),
+    .nco_sin        (nco_sin),
     .nco_negate_cos (nco_negate_cos),
     .nco_negate_sin (nco_negate_sin),
     .rotate_valid   (rotate_valid),

@@ -38,10 +38,17 @@ module tb_tracker;
   logic [15:0]        cnt_abandoned;
   logic [15:0]        cnt_updates;
   logic [15:0]        recursion_cycles;
+  logic               rst_before;
+  logic               rst_release;
 
+  // Release pulse as the reset tree gives it
+  always_ff @(posedge clk) rst_before <= rst;
+
+  assign rst_release = rst_before & ~rst;
   pimc_tracker #(.TAPS(TAPS)) dut (
     .clk              (clk),
     .rst              (rst),
+    .rst_release      (rst_release),
     .scan_en          (1'b0),
     .cfg_trk_r        (cfg_trk_r),
     .cfg_trk_q        (cfg_trk_q),
