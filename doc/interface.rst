@@ -217,9 +217,9 @@ is ignored. The reset values are shown below.
    0x05  NCO_FCW1     [31:0]   0          Kernel 1 frequency control word
    0x06  NCO_FCW2     [31:0]   0          Kernel 2 frequency control word
    0x07  SHIFT        [15:0]   0x5555     Estimate shift of source s in [4s+3:4s]
-   0x08  TRK_R        [31:0]   0x00000100 Tracker measurement noise R
-   0x09  TRK_Q        [31:0]   0          Tracker process noise Q
-   0x0A  TRK_P0       [31:0]   0x10000000 Tracker initial covariance P0
+   0x08  TRK_R        [30:0]   0x00000100 Tracker measurement noise R
+   0x09  TRK_Q        [30:0]   0          Tracker process noise Q
+   0x0A  TRK_P0       [30:0]   0x10000000 Tracker initial covariance P0
    0x0B  TRK_CTRL     [1:0]    0          Bit 0 tracker enable. Bit 1 = 1 starts an
                                           initialization and is not stored
    ===== ============ ======== ========== =============================================

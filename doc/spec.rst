@@ -292,14 +292,15 @@ The registers are write-only. Readback returns coefficients and counters
    0x05  NCO_FCW1     [31:0]   0          Kernel 1 frequency control word
    0x06  NCO_FCW2     [31:0]   0          Kernel 2 frequency control word
    0x07  SHIFT        [15:0]   0x5555     Estimate shift, source s in [4s+3:4s]
-   0x08  TRK_R        [31:0]   0x00000100 Measurement noise R
-   0x09  TRK_Q        [31:0]   0          Process noise Q
-   0x0A  TRK_P0       [31:0]   0x10000000 Initial covariance P0
+   0x08  TRK_R        [30:0]   0x00000100 Measurement noise R
+   0x09  TRK_Q        [30:0]   0          Process noise Q
+   0x0A  TRK_P0       [30:0]   0x10000000 Initial covariance P0
    0x0B  TRK_CTRL     [1:0]    0          Bit 0 tracker enable; writing bit 1 = 1
                                           starts an initialization (not stored)
    ===== ============ ======== ========== ==========================================
 
-The formats of R, Q and P0 are given in section 10.2.
+The formats of R, Q and P0 are given in section 10.2. They are unsigned
+31-bit values, so bit 31 of a write is dropped.
 
 5.4 When a write takes effect
 -----------------------------
@@ -545,7 +546,7 @@ table and Newton steps, and the meaning of R, Q and P0, are given in
 Both sources of an antenna are updated from one residual, so the noise
 that each tracker sees includes the other source's uncancelled echo.
 ``TRK_R`` must be set to about 64 times the mean receive power
-(I² + Q², in receive LSB²) before cancellation, saturated to 0xFFFFFFFF.
+(I² + Q², in receive LSB²) before cancellation, saturated to 0x7FFFFFFF.
 With a smaller R the first updates fit the other source's echo, and the
 residual rises before it decays. Even with this rule, convergence with
 both sources of an antenna active takes several thousand samples. The

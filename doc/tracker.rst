@@ -314,7 +314,7 @@ setting of R and not the fixed-point format.
 TRK_R must therefore be set to about four times the uncancelled residual
 power of the antenna in estimate units², which is 64 times the mean
 receive power (I² + Q², in receive LSB²) before cancellation, saturated to
-0xFFFFFFFF. The same check runs two sources of one antenna with alternating
+0x7FFFFFFF. The same check runs two sources of one antenna with alternating
 updates, four taps, regressor level 1024 and R set by this rule. The table
 gives the rms magnitude of e over windows of 20 updates.
 

@@ -21,7 +21,7 @@ clock period that follows edge c.
    Module                 Content
    ====================== =========================================================
    pimc                   Top, port list, wiring only
-   pimc_reset_tree        Pin register and two tree levels, one output per unit
+   pimc_reset_tree        Pin register, two trunks, a leaf per unit
    pimc_clock_gate        Wrapper of ICGx1_ASAP7_75t_L (ENA, SE, CLK, GCLK)
    pimc_sram_256x32       Wrapper of fakeram7_256x32
    pimc_sram_128x64       Wrapper of fakeram7_128x64
@@ -31,9 +31,9 @@ clock period that follows edge c.
    pimc_sequencer         Frame delay line, frame address, frame start, slot
                           tokens and flags, FRAME_OVERLAP
    pimc_kernel            Operand select, Booth recoding, square, cross product
-   pimc_nco               Two phase accumulators, phase carried per slot
+   pimc_nco               Two phase accumulators, phasor lookup per slot
    pimc_phasor_rom        Quarter-wave table (generated)
-   pimc_rotator           Phasor lookup, complex rotation
+   pimc_rotator           Phasor recoding and negation, complex rotation
    pimc_filter            Coefficient bank, regressor lines, 4T products, shift,
                           estimate registers, snapshot register
    pimc_output            Receive port registers, subtraction, readback queue,

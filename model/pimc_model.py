@@ -36,9 +36,9 @@ REGISTER_MASK = {
     NCO_FCW1:    0xFFFFFFFF,
     NCO_FCW2:    0xFFFFFFFF,
     SHIFT:       0xFFFF,
-    TRK_R:       0xFFFFFFFF,
-    TRK_Q:       0xFFFFFFFF,
-    TRK_P0:      0xFFFFFFFF,
+    TRK_R:       0x7FFFFFFF,
+    TRK_Q:       0x7FFFFFFF,
+    TRK_P0:      0x7FFFFFFF,
     TRK_CTRL:    0x1,
 }
 

@@ -139,9 +139,9 @@ module pimc_tx_capture (
         8'h05   : cfg_fcw1         <= write_data;
         8'h06   : cfg_fcw2         <= write_data;
         8'h07   : cfg_shift        <= write_data[15:0];
-        8'h08   : cfg_trk_r        <= write_data;
-        8'h09   : cfg_trk_q        <= write_data;
-        8'h0A   : cfg_trk_p0       <= write_data;
+        8'h08   : cfg_trk_r        <= {1'b0, write_data[30:0]};
+        8'h09   : cfg_trk_q        <= {1'b0, write_data[30:0]};
+        8'h0A   : cfg_trk_p0       <= {1'b0, write_data[30:0]};
         8'h0B   : cfg_trk_enable   <= write_data[0];
         default : ;
       endcase
