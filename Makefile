@@ -1,0 +1,208 @@
+# ===========================================================================
+# Makefile : pimc flow, project checks and sign-off
+# ===========================================================================
+
+BUILD    := build/pimc
+LOGS     := $(BUILD)/logs
+OPENROAD := openroad -exit -no_init -threads 8
+ODB_PY   := openroad -python -no_init -exit
+YOSYS    := yosys
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must point to the OpenROAD flow scripts)
+endif
+
+RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+LOADER   := flow/config.tcl flow/load.tcl constraints/func.sdc
+LIBRARY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: all synth floorplan pdn global place image checks ci FORCE \
+        check-floorplan check-fanout check-balance check-slvt \
+        signoff-function signoff-early flow-check-global flow-check-place
+all: place image
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+# A stage depends on the checksum of its inputs, which is rewritten only
+# when that changes, so a stage reruns on new content and not on new dates.
+
+define stamp
+	@mkdir -p $(dir $@) $(LOGS)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+define run
+	@echo "$(1) -> $(LOGS)/$(2).log"
+	@start=$$(date +%s); \
+	$(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s"
+endef
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+# Yosys and ABC read plain Liberty, so the kit's files are unpacked once.
+
+$(BUILD)/lib/unpacked:
+	@mkdir -p $(dir $@)
+	@for file in $(LIBRARY)/asap7sc7p5t_*_nldm_*.lib*; do \
+	    case $$file in \
+	        *.gz) zcat $$file > $(dir $@)$$(basename $$file .gz) ;; \
+	        *) cp $$file $(dir $@) ;; \
+	    esac; \
+	done
+	@cp $(LIBRARY)/fakeram7_256x32.lib $(LIBRARY)/fakeram7_128x64.lib $(dir $@)
+	@touch $@
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+$(BUILD)/synth.sum: $(RTL) design.json flow/synth.tcl flow/config.tcl FORCE
+	$(stamp)
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.sum | $(BUILD)/lib/unpacked
+	@mkdir -p $(BUILD)/reports
+	$(call run,$(YOSYS) -c flow/synth.tcl,1_synth)
+
+$(BUILD)/netlist.sum: $(BUILD)/1_synth.v flow/netlist.tcl $(LOADER) FORCE
+	$(stamp)
+
+$(BUILD)/1_synth.odb: $(BUILD)/netlist.sum
+	$(call run,$(OPENROAD) flow/netlist.tcl,1_netlist)
+
+synth: $(BUILD)/1_synth.odb
+
+# ---------------------------------------------------------------------------
+# Floorplan and power grid
+# ---------------------------------------------------------------------------
+
+$(BUILD)/scan_swap.sum: $(BUILD)/1_synth.odb flow/scan_swap.py FORCE
+	$(stamp)
+
+$(BUILD)/2_1_scan.odb: $(BUILD)/scan_swap.sum
+	$(call run,$(ODB_PY) flow/scan_swap.py $(BUILD)/1_synth.odb $@,2_1_scan)
+
+$(BUILD)/floorplan.sum: $(BUILD)/2_1_scan.odb flow/floorplan.py flow/config.tcl FORCE
+	$(stamp)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.sum
+	$(call run,$(ODB_PY) flow/floorplan.py $(BUILD)/2_1_scan.odb $@,2_floorplan)
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/pdn.sum: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(LOADER) FORCE
+	$(stamp)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/pdn.sum
+	$(call run,$(OPENROAD) flow/pdn.tcl,3_pdn)
+
+pdn: $(BUILD)/3_pdn.odb
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+$(BUILD)/guides.sum: $(BUILD)/3_pdn.odb flow/unit_guides.py FORCE
+	$(stamp)
+
+$(BUILD)/4_0_guided.odb: $(BUILD)/guides.sum
+	$(call run,$(ODB_PY) flow/unit_guides.py $(BUILD)/3_pdn.odb $@,4_0_guided)
+
+$(BUILD)/global.sum: $(BUILD)/4_0_guided.odb flow/global_place.tcl $(LOADER) FORCE
+	$(stamp)
+
+$(BUILD)/4_1_global.odb: $(BUILD)/global.sum
+	$(call run,$(OPENROAD) flow/global_place.tcl,4_1_global)
+
+$(BUILD)/stitch.sum: $(BUILD)/4_1_global.odb flow/scan_stitch.py FORCE
+	$(stamp)
+
+$(BUILD)/4_2_stitched.odb: $(BUILD)/stitch.sum
+	$(call run,$(ODB_PY) flow/scan_stitch.py $(BUILD)/4_1_global.odb $@,4_2_stitched)
+
+global: $(BUILD)/4_2_stitched.odb
+
+$(BUILD)/place.sum: $(BUILD)/4_2_stitched.odb flow/place.tcl flow/reports.tcl $(LOADER) FORCE
+	$(stamp)
+
+$(BUILD)/4_place.odb: $(BUILD)/place.sum
+	$(call run,$(OPENROAD) flow/place.tcl,4_place)
+
+place: $(BUILD)/4_place.odb
+
+$(BUILD)/layout_placed.png: $(BUILD)/4_place.odb flow/boxes.tcl flow/image.py
+	$(call run,env STAGE_ODB=$< STAGE_BOXES=$(BUILD)/4_place.boxes $(OPENROAD) flow/boxes.tcl,boxes)
+	$(call run,$(PYTHON_EXE) flow/image.py $(BUILD)/4_place.boxes $@,image)
+
+image: $(BUILD)/layout_placed.png
+
+# ---------------------------------------------------------------------------
+# Flow checks
+# ---------------------------------------------------------------------------
+# Unconstrained endpoints, constraints that match nothing, misplaced SRAMs
+# and open supplies stop the flow here.
+
+flow-check-global: $(BUILD)/4_2_stitched.odb
+	$(call run,env STAGE_ODB=$< $(OPENROAD) flow/flow_checks.tcl,flow_check_global)
+	@tail -1 $(LOGS)/flow_check_global.log
+
+flow-check-place: $(BUILD)/4_place.odb
+	$(call run,env STAGE_ODB=$< $(OPENROAD) flow/flow_checks.tcl,flow_check_place)
+	@tail -1 $(LOGS)/flow_check_place.log
+
+# ---------------------------------------------------------------------------
+# Project checks
+# ---------------------------------------------------------------------------
+# Targets of the specification that the sign-off command does not measure.
+
+check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/4_place.odb
+	$(ODB_PY) scripts/check_floorplan.py $^
+
+check-fanout: $(BUILD)/1_synth.odb $(BUILD)/4_place.odb
+	$(ODB_PY) scripts/check_fanout.py $(BUILD)/1_synth.odb
+	$(ODB_PY) scripts/check_fanout.py $(BUILD)/4_place.odb
+
+check-balance: $(BUILD)/4_place.odb
+	$(ODB_PY) scripts/check_balance.py $<
+
+check-slvt: $(BUILD)/4_place.odb
+	$(ODB_PY) scripts/check_slvt.py $<
+
+checks: check-floorplan check-fanout check-balance check-slvt
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# Each run empties its own output folder, so the runs go one at a time.
+
+signoff-function:
+	signoff run signoff/pimc.toml --only lock,design,bench
+
+signoff-early: $(BUILD)/4_place.odb
+	signoff run signoff/pimc.toml --early $<
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+# The testbench, the flow through placement with its own checks after
+# global and detailed placement, the early sign-off of the placed database,
+# and the floorplan and scan check. The keep-outs are judged only once the
+# cells are legalized.
+
+CI_STEPS := signoff-function flow-check-global flow-check-place signoff-early check-floorplan
+
+ci:
+	@passed=0; failed=0; start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "ci took $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+FORCE:

@@ -1,0 +1,44 @@
+# ===========================================================================
+# load.tcl : libraries, database and constraints for a stage
+# ===========================================================================
+
+source flow/config.tcl
+set_thread_count $threads
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+
+source $platform/liberty_suppressions.tcl
+
+define_corners {*}[dict keys $corners]
+dict for {corner name} $corners {
+    foreach file [liberty_files $name] {
+        read_liberty -corner $corner $file
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Procedures shared by the stages
+# ---------------------------------------------------------------------------
+
+# A constraint that matches nothing is an error, not a warning.
+proc read_constraints {file} {
+    tee -quiet -variable messages [list read_sdc $file]
+    set unmatched [regexp -all -inline -line {^.*STA-\d+.*not found.*$} $messages]
+    if {[llength $unmatched]} {
+        error "$file names objects that do not exist:\n[join $unmatched \n]"
+    }
+}
+
+proc load_stage {odb} {
+    global platform dont_use signal_layers clock_layers
+    read_db $odb
+    read_constraints constraints/func.sdc
+
+    source $platform/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_dont_use $dont_use
+}

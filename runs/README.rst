@@ -1,0 +1,23 @@
+.. ===========================================================================
+.. README.rst : table of implementation runs
+.. ===========================================================================
+
+====================
+Kloten-PIMC run log
+====================
+
+Every run of the flow that decided something is listed below, failed ones
+too, with a record of its own in this folder. Timing is setup and hold at
+SS, 0.63 V, 100 °C with 5% OCV and 27 ps (setup) or 8 ps (hold)
+uncertainty, with ideal clocks until the clock tree is built. Cells are
+logic cells without taps, fill or decap. A dash means that the stage did
+not produce the figure.
+
+.. table:: Runs
+
+   === ============================ ========= ========= ========== ========= ======== ===== =========== ==================
+   Run Netlist                      Stage     WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (µm²)  Record
+   === ============================ ========= ========= ========== ========= ======== ===== =========== ==================
+   1   TAPS = 4, first full RTL     place     −330.6    −2,091     −9.4      —        —     11,907      001_first_place
+   2   TAPS = 3                     place     −191.7    −10,965    −10.5     —        —     10,877      002_three_taps
+   === ============================ ========= ========= ========== ========= ======== ===== =========== ==================
