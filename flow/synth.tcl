@@ -33,7 +33,7 @@ hierarchy -check -top $design
 # Registers that the RTL marks keep are clones for the fanout limit. Their
 # flops get the attribute before the first opt_merge, or it folds them
 # back into one.
-proc
+yosys proc
 setattr -set keep 1 w:* a:keep %i %ci1 t:\$*dff* %i
 
 # ---------------------------------------------------------------------------
