@@ -11,7 +11,8 @@ Kloten-PIMC canceller macro: design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it, and it was corrected before the specification was settled.
-Findings R15 to R20 come from a second review of the corrected design.
+Findings R15 to R20 come from a second review of the corrected design, and
+R21 from the reference model.
 The table gives each failing case, its severity, the fix as the
 specification now settles it, and the test or run that covers it.
 Section numbers in the Fix column are those of the specification.
@@ -192,3 +193,17 @@ Section numbers in the Fix column are those of the specification.
        by a flag in the next frame's slots, and the first snapshot comes
        from a frame with cleared coefficients (10.5).
      - ``converge`` run, phase ``initialize``
+   * - R21
+     - Both sources of an antenna learn from one residual. With TRK_R at
+       its reset value, each tracker fits the other source's echo in its
+       first updates and the residual rises before it decays. The fixed
+       point and a floating-point twin of the recursion behave alike, so
+       the cause is the algorithm.
+     - serious
+     - TRK_R is set to 64 times the receive power before cancellation
+       (10.2), which stops the rise. Convergence with both sources of an
+       antenna active still takes several thousand samples. A faster fix
+       needs a residual-power estimate or a joint tracker per antenna,
+       which is an architecture change and stays open.
+     - ``tests/unit/tracker/check_convergence.py``, shared-residual case;
+       open item ``tracker_convergence``
