@@ -20,4 +20,5 @@ not produce the figure.
    === ============================ ========= ========= ========== ========= ======== ===== =========== ==================
    1   TAPS = 4, first full RTL     place     −330.6    −2,091     −9.4      —        —     11,907      001_first_place
    2   TAPS = 3                     place     −191.7    −10,965    −10.5     —        —     10,877      002_three_taps
+   3   Kept clones                  place     −3.3      −24.5      −9.2      —        —     11,102      003_kept_clones
    === ============================ ========= ========= ========== ========= ======== ===== =========== ==================
