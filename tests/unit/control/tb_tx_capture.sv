@@ -108,6 +108,7 @@ module tb_tx_capture;
     case (address)
       0, 1, 2, 3, 4 : return 32'h0000_00FF;
       7             : return 32'h0000_FFFF;
+      8, 9, 10      : return 32'h7FFF_FFFF;
       11            : return 32'h0000_0001;
       default       : return 32'hFFFF_FFFF;
     endcase
