@@ -130,8 +130,8 @@ registers its result at edge h + s + 1.
    ================= ===== ==========================================
    hr_valid          1     A slot is in the history cycle
    hr_slot           2     The slot (source) number
-   hr_swap           4     Kernel 2 operand swap (slot bit 0), one
-                           register copy per byte lane of the select
+   hr_swap           8     Kernel 2 operand swap (slot bit 0), one
+                           register copy per 4-bit lane of the select
    hr_a, hr_b        32    Band A and band B sample of the slot's
                            antenna, after bypass and fill mask
                            (``{q, i}``, combinational from the SRAM)

@@ -121,7 +121,7 @@ module pimc #(
   logic        trk_clear_req;
   logic        hr_valid;
   logic [1:0]  hr_slot;
-  logic [3:0]  hr_swap;
+  logic [7:0]  hr_swap;
   logic [31:0] hr_a;
   logic [31:0] hr_b;
   logic [3:0]  hr_shift;

@@ -606,8 +606,45 @@ module pimc_filter #(
     end
   end
 
+  // One-hot copies of slot_tap, one per tap and part, select the line for
+  // the snapshot. A single select would drive all 108 multiplexers.
+  logic [3:0]      slot_hot_tap;
+  logic            clk_snap_select;
+  logic [LINE-1:0] snap_line;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_hot_tap[s] = (rotate_slot == 2'(s));
+    end
+  end
+
+  pimc_clock_gate u_gate_snap_select (.clk(clk), .enable(rotate_valid | rst), .test_enable(scan_en), .gclk(clk_snap_select));
+
+  for (genvar i = 1; i < TAPS; i++) begin : g_snap_select
+    (* keep *) logic [3:0] real_select;
+    (* keep *) logic [3:0] imag_select;
+    logic [17:0]           real_tap;
+    logic [17:0]           imag_tap;
+
+    always_ff @(posedge clk_snap_select) begin
+      real_select <= slot_hot_tap;
+      imag_select <= slot_hot_tap;
+    end
+
+    always_comb begin
+      real_tap = '0;
+      imag_tap = '0;
+      for (int s = 0; s < 4; s++) begin
+        real_tap = real_tap | ({18{real_select[s]}} & line[s][36*(i-1) +: 18]);
+        imag_tap = imag_tap | ({18{imag_select[s]}} & line[s][36*(i-1)+18 +: 18]);
+      end
+    end
+
+    assign snap_line[36*(i-1) +: 36] = {imag_tap, real_tap};
+  end
+
   always_ff @(posedge clk_snap) begin
-    snap_z     <= {line[slot_tap], z_line};
+    snap_z     <= {snap_line, z_line};
     snap_src   <= slot_tap;
     snap_shift <= shift_tap;
   end

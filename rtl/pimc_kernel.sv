@@ -9,7 +9,7 @@ module pimc_kernel (
 
   input  logic         hr_valid,
   input  logic [1:0]   hr_slot,
-  input  logic [3:0]   hr_swap,
+  input  logic [7:0]   hr_swap,
   input  logic [31:0]  hr_a,
   input  logic [31:0]  hr_b,
   input  logic [3:0]   hr_shift,
@@ -79,9 +79,9 @@ module pimc_kernel (
   logic [23:0] recode_xq;
 
   // Kernel 1 (even slots) squares band A, kernel 2 squares band B
-  for (genvar lane = 0; lane < 4; lane++) begin : g_swap
-    assign operand_x[lane*8 +: 8] = hr_swap[lane] ? hr_b[lane*8 +: 8] : hr_a[lane*8 +: 8];
-    assign operand_y[lane*8 +: 8] = hr_swap[lane] ? hr_a[lane*8 +: 8] : hr_b[lane*8 +: 8];
+  for (genvar lane = 0; lane < 8; lane++) begin : g_swap
+    assign operand_x[lane*4 +: 4] = hr_swap[lane] ? hr_b[lane*4 +: 4] : hr_a[lane*4 +: 4];
+    assign operand_y[lane*4 +: 4] = hr_swap[lane] ? hr_a[lane*4 +: 4] : hr_b[lane*4 +: 4];
   end
 
   pimc_booth_recode #(.WIDTH(16)) u_recode_xi (.multiplier(operand_x[15:0]),  .digits(recode_xi));

@@ -88,8 +88,9 @@ module pimc_nco (
   // ==========================================================================
   // Odd quadrants swap the two table reads, and the sign of each part
   // follows the quadrant. Each part keeps its own copy of both addresses
-  // and of the swap, and the swap is left to the lookup cycle, so that the
-  // table decoders hang on a multiplexer and not on registers.
+  // and of the swap, one swap per table and address nibble, and the swap
+  // is left to the lookup cycle, so that the table decoders hang on a
+  // multiplexer and not on registers.
   //
   // Address bit 0 is the offset's bit 0 in both quadrant cases, so it would
   // reach every decoder straight from a register. The table is read at the
@@ -111,32 +112,38 @@ module pimc_nco (
   // negative in quadrants 1 and 2. Part 1 is the sine, which reads 256 - i
   // in even quadrants and is negative in quadrants 2 and 3.
   for (genvar part = 0; part < 2; part++) begin : g_part
-    logic [7:0]  near_pair;
-    logic [7:0]  far_pair;
-    logic        far_even;
-    logic        far_odd;
-    logic        odd_low;
-    logic        odd_high;
-    logic        negate_table;
-    logic [7:0]  pair_even;
-    logic [7:0]  pair_odd;
-    logic [15:0] value_even;
-    logic [15:0] value_odd;
-    logic        clk_lookup;
-    logic [15:0] word;
-    logic        word_negate;
+    logic [7:0]      near_pair;
+    logic [7:0]      far_pair;
+    (* keep *) logic far_even_low;
+    (* keep *) logic far_even_high;
+    (* keep *) logic far_odd_low;
+    (* keep *) logic far_odd_high;
+    logic            odd_low;
+    logic            odd_high;
+    logic            negate_table;
+    logic [7:0]      pair_even;
+    logic [7:0]      pair_odd;
+    logic [15:0]     value_even;
+    logic [15:0]     value_odd;
+    logic            clk_lookup;
+    logic [15:0]     word;
+    logic            word_negate;
 
     (* keep *) always_ff @(posedge clk_table) near_pair <= {1'b0, index_square[7:1]};
     (* keep *) always_ff @(posedge clk_table) far_pair  <= far_offset[8:1];
-    (* keep *) always_ff @(posedge clk_table) far_even  <= index_square[8] ^ 1'(part);
-    (* keep *) always_ff @(posedge clk_table) far_odd   <= index_square[8] ^ 1'(part);
+    (* keep *) always_ff @(posedge clk_table) far_even_low  <= index_square[8] ^ 1'(part);
+    (* keep *) always_ff @(posedge clk_table) far_even_high <= index_square[8] ^ 1'(part);
+    (* keep *) always_ff @(posedge clk_table) far_odd_low   <= index_square[8] ^ 1'(part);
+    (* keep *) always_ff @(posedge clk_table) far_odd_high  <= index_square[8] ^ 1'(part);
     (* keep *) always_ff @(posedge clk_table) odd_low  <= index_square[0];
     (* keep *) always_ff @(posedge clk_table) odd_high <= index_square[0];
 
     always_ff @(posedge clk_table) negate_table <= index_square[9] ^ (index_square[8] & (part == 0));
 
-    assign pair_even = far_even ? far_pair : near_pair;
-    assign pair_odd  = far_odd ? far_pair : near_pair;
+    assign pair_even[3:0] = far_even_low  ? far_pair[3:0] : near_pair[3:0];
+    assign pair_even[7:4] = far_even_high ? far_pair[7:4] : near_pair[7:4];
+    assign pair_odd[3:0]  = far_odd_low   ? far_pair[3:0] : near_pair[3:0];
+    assign pair_odd[7:4]  = far_odd_high  ? far_pair[7:4] : near_pair[7:4];
 
     pimc_phasor_rom u_rom_even (.index({pair_even, 1'b0}), .value(value_even));
     pimc_phasor_rom u_rom_odd  (.index({pair_odd, 1'b1}), .value(value_odd));

@@ -77,10 +77,11 @@ module pimc_output #(
   // =========================================================================
 
   // The token follows each frame from its first slot to the subtract cycle
-  // h + 12. Its last stage is cloned per antenna and part, because it
-  // gates the estimate sums.
-  logic [10:0] frame_token;
-  logic [3:0]  subtract;
+  // h + 12. Its last stage gates the estimate sums and is cloned for every
+  // group of three sum bits, because synthesis folds the gate into the
+  // adder and the subtractor and loads the token up to six times per bit.
+  logic [10:0]      frame_token;
+  logic [3:0][18:0] subtract;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -89,17 +90,22 @@ module pimc_output #(
       frame_token <= {frame_token[9:0], frame_head};
   end
 
-  for (genvar g = 0; g < 4; g++) begin : g_subtract
-    (* keep *) logic due;
+  for (genvar part = 0; part < 4; part++) begin : g_subtract
+    for (genvar g = 0; g < 7; g++) begin : g_group
+      localparam int LOW   = 3 * g;
+      localparam int WIDTH = (g == 6) ? 1 : 3;
 
-    always_ff @(posedge clk) begin
-      if (rst)
-        due <= 1'b0;
-      else
-        due <= frame_token[10];
+      (* keep *) logic due;
+
+      always_ff @(posedge clk) begin
+        if (rst)
+          due <= 1'b0;
+        else
+          due <= frame_token[10];
+      end
+
+      assign subtract[part][LOW +: WIDTH] = {WIDTH{due}};
     end
-
-    assign subtract[g] = due;
   end
 
   // =========================================================================
@@ -122,10 +128,13 @@ module pimc_output #(
     return 19'(signed'(first)) + 19'(signed'(second));
   endfunction
 
-  function automatic logic signed [19:0] residual(input logic [15:0] sample, input logic signed [18:0] sum, input logic active);
+  // Outside the subtract cycle the sum is masked to zero
+  function automatic logic signed [19:0] residual(input logic [15:0] sample, input logic signed [18:0] sum, input logic [18:0] active);
     logic signed [19:0] scaled;
+    logic signed [18:0] masked;
     scaled = {{2{sample[15]}}, sample, 2'b00};
-    return active ? scaled - 20'(sum) : scaled;
+    masked = sum & active;
+    return scaled - 20'(masked);
   endfunction
 
   // Round half away from zero by 2 bits, then saturate to 16 bits
@@ -214,6 +223,7 @@ module pimc_output #(
 
   logic        queue_clk;
   logic [3:0]  count;
+  logic [3:0]  count_next;
   logic [3:0]  base;
   logic        fits;
   logic        push;
@@ -233,11 +243,13 @@ module pimc_output #(
     .count    (cnt_rdbk_dropped)
   );
 
+  assign count_next = base + (push ? response_words : 4'd0);
+
   always_ff @(posedge clk) begin
     if (rst)
       count <= 4'd0;
     else
-      count <= base + (push ? response_words : 4'd0);
+      count <= count_next;
   end
 
   pimc_clock_gate u_queue_gate (
@@ -247,13 +259,42 @@ module pimc_output #(
     .gclk        (queue_clk)
   );
 
-  always_ff @(posedge queue_clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && 4'(i) >= base && 4'(i) < base + response_words)
-        queue[i] <= response[PICK'(4'(i) - base)];
-      else if (pop && i < DEPTH - 1)
-        queue[i] <= queue[i + 1];
+  // The pop shifts every entry bit. Each slice of 10 bits takes it from a
+  // register of its own, loaded with the pop of the next cycle, so that
+  // neither the count nor the receive valid reaches the shift multiplexers.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_push;
+    logic [59:0] entry_next;
+    logic [59:0] entry;
+
+    assign entry_push = push && 4'(i) >= base && 4'(i) < base + response_words;
+
+    if (i < DEPTH - 1) begin : g_shift
+      for (genvar j = 0; j < 6; j++) begin : g_slice
+        (* keep *) logic shift;
+
+        always_ff @(posedge clk) begin
+          if (rst)
+            shift <= 1'b0;
+          else
+            shift <= ~rx_valid && count_next != 4'd0;
+        end
+
+        assign entry_next[10*j +: 10] = shift ? queue[i + 1][10*j +: 10] : entry[10*j +: 10];
+      end
     end
+    else begin : g_last
+      assign entry_next = entry;
+    end
+
+    always_ff @(posedge queue_clk) begin
+      if (entry_push)
+        entry <= response[PICK'(4'(i) - base)];
+      else
+        entry <= entry_next;
+    end
+
+    assign queue[i] = entry;
   end
 
   // =========================================================================

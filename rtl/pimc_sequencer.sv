@@ -31,7 +31,7 @@ module pimc_sequencer (
 
   output logic        hr_valid,
   output logic [1:0]  hr_slot,
-  output logic [3:0]  hr_swap,
+  output logic [7:0]  hr_swap,
   output logic [3:0]  hr_shift,
   output logic        hr_snap,
   output logic        hr_commit,
@@ -53,20 +53,40 @@ module pimc_sequencer (
   logic         line_busy;
   logic         line_clk;
   logic         due;
-  logic [7:0]   frame_delay;
+  logic [15:0]  group_due;
 
   assign taps      = {line, tx_accept};
-  assign due       = taps[frame_delay];
   assign line_busy = newest != 8'd255;
 
   // The tap and the window count use the delay one edge late, so that the
-  // count starts from registers and not from the packet decode
+  // count starts from registers and not from the packet decode. The low
+  // four bits select within a group of 16 taps and are held once per group,
+  // because a single copy would drive the whole 256-way multiplexer.
+  for (genvar g = 0; g < 16; g++) begin : g_tap
+    (* keep *) logic [3:0] delay_low;
+    logic [15:0]           group_taps;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        delay_low <= 4'd0;
+      else
+        delay_low <= cfg_frame_delay[3:0];
+    end
+
+    assign group_taps   = taps[16*g +: 16];
+    assign group_due[g] = group_taps[delay_low];
+  end
+
+  (* keep *) logic [3:0] delay_high;
+
   always_ff @(posedge clk) begin
     if (rst)
-      frame_delay <= 8'd0;
+      delay_high <= 4'd0;
     else
-      frame_delay <= cfg_frame_delay;
+      delay_high <= cfg_frame_delay[7:4];
   end
+
+  assign due = group_due[delay_high];
 
   pimc_clock_gate u_line_gate (
     .clk         (clk),
@@ -183,12 +203,6 @@ module pimc_sequencer (
   (* keep *) logic [1:0] token_slot;
   (* keep *) logic       token_head;
 
-  // Kernel operand select, one copy for each byte lane of the 64 muxes
-  (* keep *) logic       swap_lane0;
-  (* keep *) logic       swap_lane1;
-  (* keep *) logic       swap_lane2;
-  (* keep *) logic       swap_lane3;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       busy        <= 1'b0;
@@ -196,10 +210,6 @@ module pimc_sequencer (
       token_valid <= 1'b0;
       token_slot  <= 2'd0;
       token_head  <= 1'b0;
-      swap_lane0  <= 1'b0;
-      swap_lane1  <= 1'b0;
-      swap_lane2  <= 1'b0;
-      swap_lane3  <= 1'b0;
     end
     else begin
       busy        <= busy_next;
@@ -207,18 +217,27 @@ module pimc_sequencer (
       token_valid <= busy_next;
       token_slot  <= slot_next;
       token_head  <= run;
-      swap_lane0  <= slot_next[0];
-      swap_lane1  <= slot_next[0];
-      swap_lane2  <= slot_next[0];
-      swap_lane3  <= slot_next[0];
     end
+  end
+
+  // Kernel operand select, one copy for each nibble lane of the 64 muxes
+  for (genvar lane = 0; lane < 8; lane++) begin : g_swap
+    (* keep *) logic swap_lane;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        swap_lane <= 1'b0;
+      else
+        swap_lane <= slot_next[0];
+    end
+
+    assign hr_swap[lane] = swap_lane;
   end
 
   assign frame_head = token_head;
 
   assign hr_valid = token_valid;
   assign hr_slot  = token_slot;
-  assign hr_swap  = {swap_lane3, swap_lane2, swap_lane1, swap_lane0};
 
   // =========================================================================
   // Frame settings and tracker requests

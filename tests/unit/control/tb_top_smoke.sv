@@ -60,7 +60,7 @@ module tb_top_smoke;
     end
     if (out_valid && out_rdbk)
       readback.push_back(out_data);
-    if (dut.u_output.subtract[0] !== dut.frame_done && rst_n)
+    if (dut.u_output.subtract[0][0] !== dut.frame_done && rst_n)
       token_mismatches++;
     if (edge_count > 4 && $isunknown({out_valid, out_rdbk, out_data}))
       unknown++;

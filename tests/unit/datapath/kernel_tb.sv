@@ -33,7 +33,7 @@ module kernel_tb;
     .scan_en        (1'b0),
     .hr_valid       (hr_valid),
     .hr_slot        (hr_slot),
-    .hr_swap        ({4{hr_slot[0]}}),
+    .hr_swap        ({8{hr_slot[0]}}),
     .hr_a           (hr_a),
     .hr_b           (hr_b),
     .hr_shift       (hr_shift),
