@@ -179,7 +179,7 @@ checks: check-floorplan check-fanout check-balance check-slvt
 # Each run empties its own output folder, so the runs go one at a time.
 
 signoff-function:
-	signoff run signoff/pimc.toml --only lock,design,bench
+	signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants
 
 signoff-early: $(BUILD)/4_place.odb
 	signoff run signoff/pimc.toml --early $<
