@@ -39,7 +39,7 @@ slots of a frame:
    ====== ======= ====== ===============================
 
 The number of filter taps per source is the parameter ``TAPS`` (T). The
-design is built with T = 3, chosen from trial synthesis (section 14).
+design is built with T = 3, chosen from trial synthesis (section 15).
 
 2 Ports
 =======
@@ -664,7 +664,10 @@ carry a keep attribute.
 ============
 
 The outline is a 5:1 strip with its long edges north and south, set from
-the synthesized area at 53% utilization. The regions follow the data flow
+the synthesized area at 53% utilization. It was fixed at RTL freeze from
+11,032 µm² of cells and SRAMs after the scan swap: a die of 336.150 µm by
+67.230 µm (22,599 µm²), with a core of 331.830 µm by 62.910 µm in 233
+rows and a margin of 2.16 µm on every side. The regions follow the data flow
 from west to east.
 
 .. table:: Regions (first estimates, corrected by trial placement)
@@ -689,8 +692,15 @@ block's supply pins are on M9. The clock enters at the center of the
 south edge and runs along a trunk at mid-height. The SRAM clock pins join
 the register tree after clock tree synthesis.
 
-14 Size
-=======
+14 RTL freeze
+=============
+
+The RTL is frozen from the commit that sets the outline above. A later
+RTL change needs a reason from a report, a review finding or a failing
+test, and coverage runs in CI from the freeze on.
+
+15 Size
+========
 
 Trial synthesis fixes T between 3 and 5 to come nearest 50,000 placed
 cells. The first full synthesis at T = 4 gave 71,149 cells and 11,068 µm²

@@ -60,10 +60,15 @@ macros = [inst for inst in insts if inst.getMaster().isBlock()]
 cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts) / dbu**2
 core_area = cell_area / utilization
 
-# (aspect * H - 2m)(H - 2m) = core area, for the die height H
+# (aspect * H - 2m)(H - 2m) = core area, for the die height H. Once the
+# RTL is frozen the row count is fixed, so the outline no longer follows
+# the netlist.
 a, b, c = aspect, -2 * margin * (aspect + 1), 4 * margin**2 - core_area
 die_height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
 rows = round((die_height - 2 * margin) / row_height)
+frozen_rows = int(setting("outline_rows"))
+if frozen_rows:
+    rows = frozen_rows
 die_height = rows * row_height + 2 * margin
 die_width = round(aspect * die_height, 3)
 core_width = math.floor((die_width - 2 * margin) / site_width) * site_width

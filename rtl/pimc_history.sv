@@ -43,14 +43,14 @@ module pimc_history (
   // Write buffers
   // =========================================================================
 
-  logic                   buffer_clk;
-  logic [7:0]             buffer_addr;
-  logic [31:0]            buffer_a0;
-  logic [31:0]            buffer_b0;
-  logic [31:0]            buffer_a1;
-  logic [31:0]            buffer_b1;
-  (* keep *) logic        pending0;
-  (* keep *) logic        pending1;
+  logic        buffer_clk;
+  logic [7:0]  buffer_addr;
+  logic [31:0] buffer_a0;
+  logic [31:0] buffer_b0;
+  logic [31:0] buffer_a1;
+  logic [31:0] buffer_b1;
+  logic        pending0;
+  logic        pending1;
 
   pimc_clock_gate u_buffer_gate (
     .clk         (clk),
@@ -147,12 +147,12 @@ module pimc_history (
   // Read state
   // =========================================================================
 
-  logic                  read_clk;
-  (* keep *) logic       live0;
-  (* keep *) logic       live1;
-  logic [3:0]            hold;
-  logic [7:0]            read_addr_a;
-  logic [7:0]            read_addr_b;
+  logic       read_clk;
+  logic       live0;
+  logic       live1;
+  logic [3:0] hold;
+  logic [7:0] read_addr_a;
+  logic [7:0] read_addr_b;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -195,77 +195,47 @@ module pimc_history (
   // Bypass, fill mask and hold
   // =========================================================================
 
-  // Bytes 0 to 3 are band A, 4 to 7 band B. Each byte selects its source
-  // with its own copies of the pending and live flags, loaded with the
-  // originals, because each flag enters two gates of every output bit.
-  logic             match_a;
-  logic             match_b;
-  logic             filled_a;
-  logic             filled_b;
-  logic [1:0]       match;
-  logic [1:0]       filled;
-  logic [7:0][7:0]  sram0_byte;
-  logic [7:0][7:0]  sram1_byte;
-  logic [7:0][7:0]  buffer0_byte;
-  logic [7:0][7:0]  buffer1_byte;
-  logic [7:0][7:0]  hold_byte;
-  logic [7:0][7:0]  read_byte;
-  logic             hold_clk;
-  logic [31:0]      hold_a;
-  logic [31:0]      hold_b;
+  logic        match_a;
+  logic        match_b;
+  logic        filled_a;
+  logic        filled_b;
+  logic        use_sram0_a;
+  logic        use_sram0_b;
+  logic        use_sram1_a;
+  logic        use_sram1_b;
+  logic        use_buffer0_a;
+  logic        use_buffer0_b;
+  logic        use_buffer1_a;
+  logic        use_buffer1_b;
+  logic        hold_clk;
+  logic [31:0] hold_a;
+  logic [31:0] hold_b;
 
   assign match_a  = read_addr_a == buffer_addr;
   assign match_b  = read_addr_b == buffer_addr;
   assign filled_a = full | (read_addr_a < wr_ptr);
   assign filled_b = full | (read_addr_b < wr_ptr);
-  assign match    = {match_b, match_a};
-  assign filled   = {filled_b, filled_a};
 
-  assign sram0_byte   = {word_b0, word_a0};
-  assign sram1_byte   = {word_b1, word_a1};
-  assign buffer0_byte = {buffer_b0, buffer_a0};
-  assign buffer1_byte = {buffer_b1, buffer_a1};
-  assign hold_byte    = {hold_b, hold_a};
+  assign use_sram0_a   = live0 & filled_a & ~(pending0 & match_a);
+  assign use_sram0_b   = live0 & filled_b & ~(pending0 & match_b);
+  assign use_sram1_a   = live1 & filled_a & ~(pending1 & match_a);
+  assign use_sram1_b   = live1 & filled_b & ~(pending1 & match_b);
+  assign use_buffer0_a = live0 & filled_a & pending0 & match_a;
+  assign use_buffer0_b = live0 & filled_b & pending0 & match_b;
+  assign use_buffer1_a = live1 & filled_a & pending1 & match_a;
+  assign use_buffer1_b = live1 & filled_b & pending1 & match_b;
 
-  for (genvar g = 0; g < 8; g++) begin : g_byte
-    (* keep *) logic live0_copy;
-    (* keep *) logic live1_copy;
-    (* keep *) logic pending0_copy;
-    (* keep *) logic pending1_copy;
-    logic            use_sram0;
-    logic            use_sram1;
-    logic            use_buffer0;
-    logic            use_buffer1;
+  assign hr_a = ({32{use_sram0_a}}   & word_a0)
+              | ({32{use_sram1_a}}   & word_a1)
+              | ({32{use_buffer0_a}} & buffer_a0)
+              | ({32{use_buffer1_a}} & buffer_a1)
+              | ({{16{hold[1]}}, {16{hold[0]}}} & hold_a);
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        live0_copy    <= 1'b0;
-        live1_copy    <= 1'b0;
-        pending0_copy <= 1'b0;
-        pending1_copy <= 1'b0;
-      end
-      else begin
-        live0_copy    <= rd0_en;
-        live1_copy    <= rd1_en;
-        pending0_copy <= tx_accept | (pending0 & rd0_en);
-        pending1_copy <= tx_accept | (pending1 & rd1_en);
-      end
-    end
-
-    assign use_sram0   = live0_copy & filled[g/4] & ~(pending0_copy & match[g/4]);
-    assign use_sram1   = live1_copy & filled[g/4] & ~(pending1_copy & match[g/4]);
-    assign use_buffer0 = live0_copy & filled[g/4] & pending0_copy & match[g/4];
-    assign use_buffer1 = live1_copy & filled[g/4] & pending1_copy & match[g/4];
-
-    assign read_byte[g] = ({8{use_sram0}}   & sram0_byte[g])
-                        | ({8{use_sram1}}   & sram1_byte[g])
-                        | ({8{use_buffer0}} & buffer0_byte[g])
-                        | ({8{use_buffer1}} & buffer1_byte[g])
-                        | ({8{hold[g/2]}}   & hold_byte[g]);
-  end
-
-  assign hr_a = read_byte[3:0];
-  assign hr_b = read_byte[7:4];
+  assign hr_b = ({32{use_sram0_b}}   & word_b0)
+              | ({32{use_sram1_b}}   & word_b1)
+              | ({32{use_buffer0_b}} & buffer_b0)
+              | ({32{use_buffer1_b}} & buffer_b1)
+              | ({{16{hold[3]}}, {16{hold[2]}}} & hold_b);
 
   // Second slot of each antenna reuses the words of the first
   pimc_clock_gate u_hold_gate (

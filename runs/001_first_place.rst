@@ -41,4 +41,4 @@ after the other registers (specification, section 5.4), so the window of
 the count is masked by a register, and the new strobe is added after the
 popcount. The size decided the number of taps: the filter scales with T
 while the tracker's 32x32 multiply-accumulate does not, so T = 3 comes
-nearest the planned 50,000 cells (specification, section 14).
+nearest the planned 50,000 cells (specification, section 15).
