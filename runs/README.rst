@@ -21,4 +21,6 @@ not produce the figure.
    1   TAPS = 4, first full RTL     place     −330.6    −2,091     −9.4      —        —     11,907      001_first_place
    2   TAPS = 3                     place     −191.7    −10,965    −10.5     —        —     10,877      002_three_taps
    3   Kept clones                  place     −3.3      −24.5      −9.2      —        —     11,102      003_kept_clones
+   4   Fanout clones                place     −38.5     −14,775    −9.5      —        —     11,194      004_fanout_clones
+   5   Frozen RTL, fixed outline    place     −10.7     −112.1     −9.4      —        —     11,199      005_freeze
    === ============================ ========= ========= ========== ========= ======== ===== =========== ==================
