@@ -2,9 +2,9 @@
 .. 004_fanout_clones.rst : register clones for the fanout limit
 .. ===========================================================================
 
-========================================
+===========================================
 Run 4: register clones for the fanout limit
-========================================
+===========================================
 
 Run 4 placed the RTL with every canceller register that run 3 found over
 24 loads cloned by consumer group: the filter's snapshot slot select,
