@@ -2,9 +2,9 @@
 .. 001_first_place.rst : first synthesis and placement, four taps
 .. ===========================================================================
 
-==========================================
+===========================================
 Run 1: first synthesis and placement, T = 4
-==========================================
+===========================================
 
 The first full RTL (four taps, commit 7754074) was synthesized and placed
 with the project's flow at 889 ps. Synthesis gave 71,149 cells and
