@@ -12,35 +12,46 @@ covariance SRAM in a 5:1 strip.
 
 ![Placed layout](doc/layout_placed.png)
 
-*Placed layout of run 3: history SRAMs at the west end, kernel, NCO and
+*Placed layout of run 5, drawn by `flow/image.py`: history SRAMs at the west end, kernel, NCO and
 rotator, filter, tracker with the covariance SRAM, and the output unit at
 the east end.*
 
-**Status: not signed off.** The RTL, bench and flow through placement are
-complete. Clock tree, routing, GDS and the full `signoff` run are the next
-work; until they pass, the open items stand in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen, the bench passes, and the
+flow runs through placement in CI. A first clock tree, global route and
+detailed route ran on the placed database of run 3; the whole `signoff`
+run on a routed layout is still to come, and every known miss stands in
+`signoff/pending`.
 
 ## Targets and results
 
-The figures below come from commit `COMMIT` unless the row names another
-source. Placed timing uses ideal clocks and placement parasitics.
+The placed figures come from run 5, the CI run of commit `FREEZE` (the
+frozen RTL in its fixed outline), with ideal clocks and placement
+parasitics. The clock-tree and global-route figures come from run 6, on
+the placed database of run 3 (commit 99a9b44). Function figures come from
+`signoff run --only lock,design,bench,coverage,mutants` on the frozen RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock at SS with 5% OCV | 889 ps, setup WNS ≥ 0 | −3.3 ps WNS, −24.5 ps TNS (placed) | run 3 |
-| Hold at FF | ≥ 0 | not measured after a clock tree | — |
+| Clock at SS with 5% OCV | 889 ps, setup WNS ≥ 0 | −10.7 ps WNS, −112 ps TNS placed; −28.6 ps, −144 ps after global route | runs 5 and 6 |
+| Hold at FF | ≥ 0 | +1.0 ps after global route | run 6 |
 | Throughput per antenna | ≥ 245.76 MSPS | 281.21 MSPS | bench `workload` |
-| History read to output | ≤ 20 cycles | 13 (antenna 0), 11 (antenna 1) | bench `converge` probe |
+| History read to output | ≤ 20 cycles | 13 (antenna 0), 11 (antenna 1) | bench |
 | Receive input to output | ≤ 4 cycles | 2 | bench |
-| Covariance recursion | ≤ 192 cycles | 112 (three taps) | bench status word 2 |
-| SLVT share | ≤ 32% of cells | 1.0% | run 3, `make check-slvt` |
-| Stage balance | ≤ 133 ps spread | 172.4 ps (fails) | run 3, `make check-balance` |
-| Register fanout | ≤ 24 loads | 20 registers over (fails) | run 3, `make check-fanout` |
+| Covariance recursion | ≤ 192 cycles | 112 (three taps) | bench, status word 2 |
+| SLVT share | ≤ 32% of cells | 1.2% | run 5, `make check-slvt` |
+| Stage balance | ≤ 133 ps spread | 190.4 ps (fails) | run 5, `make check-balance` |
+| Register fanout | ≤ 24 loads | 4 registers at 36 (fails) | run 5, `make check-fanout` |
 | Static IR drop | ≤ 2% per rail | not run | — |
-| Outline | 5:1, 53% start | 333.45 × 66.69 µm, 53.2% start, 54% placed | run 3 |
-| Size | about 50,000 placed cells | 65,324 logic cells at three taps | run 3 |
-| Line and branch coverage | ≥ 90% | 99.85% lines, 99.0% branches | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | 24 of 30 (fails), 16 of 20 | `signoff --only mutants` |
+| Outline | 5:1, 53% start | 336.150 × 67.230 µm (22,599 µm²), 52.7% start, 54% placed | run 5 |
+| Size | about 50,000 placed cells | 66,013 logic cells at three taps | run 5 |
+| Line and branch coverage | ≥ 90% | 99.85% lines, 99.0% branches | sign-off, coverage |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30 (open), 16 of 20 | sign-off, mutants |
+| Sign-off | SIGNOFF PASS | not run on a routed layout | — |
+
+The history delay reaches 255 samples only at frame delays of 0 and 1
+(specification, section 6), and with both kernels of an antenna active the
+tracker converges over several thousand samples (review finding R21).
+Both are listed in `signoff/pending`.
 
 ## Build and test
 
@@ -52,7 +63,7 @@ runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/pimc.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with its flow checks after global and detailed
 placement, `signoff run --early` on the placed database, and the floorplan
 and scan check. `make` builds every stage from the committed files into
