@@ -24,7 +24,7 @@ run on a routed layout is still to come, and every known miss stands in
 
 ## Targets and results
 
-The placed figures come from run 5, the CI run of commit `FREEZE` (the
+The placed figures come from run 5, the CI run of commit 10c1818 (the
 frozen RTL in its fixed outline), with ideal clocks and placement
 parasitics. The clock-tree and global-route figures come from run 6, on
 the placed database of run 3 (commit 99a9b44). Function figures come from
