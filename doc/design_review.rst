@@ -46,7 +46,9 @@ Section numbers in the Fix column are those of the specification.
      - Cuts are placed by delay. Operand select, fill mask and Booth
        recoding share the SRAM read cycle, estimates hold by enable, and
        the kernels' sum shares the subtract cycle (12.2).
-     - not yet covered
+     - ``make check-balance`` on placed timing: every stage has logic,
+       but the carry-save stages keep up to 186 ps and the spread is
+       190.4 ps (run 5, open item ``stage_balance``)
    * - R3
      - The regressor delay lines had no reset, so after a reset in
        traffic the first snapshot mixes new and old samples, and the
@@ -102,14 +104,16 @@ Section numbers in the Fix column are those of the specification.
        flip-flop's clock to output.
      - minor
      - The budget is 650 ps of logic and wire per stage (12.2).
-     - not yet covered
+     - Placed timing of runs 3 and 5 (−3.3 and −10.7 ps WNS)
    * - R10
      - The filter and tracker regions were too narrow for their share of
        cells (61% and 70% density at the start).
      - minor
      - Region E is 75 µm and region F 65 µm wide, corrected by trial
        placement (13).
-     - not yet covered
+     - Trial placements of runs 1 to 5 (every unit placed at 54%
+       overall), and the global route of run 6 with no overflow on M1
+       to M7
    * - R11
      - Receive and output pins lay beyond region G, and the covariance
        SRAM sat under the transmit pins.
