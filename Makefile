@@ -6,6 +6,8 @@ BUILD    := build/pimc
 LOGS     := $(BUILD)/logs
 OPENROAD := openroad -exit -no_init -threads 8
 ODB_PY   := openroad -python -no_init -exit
+CPUS     ?= 0-7
+PINNED   := taskset -c $(CPUS)
 YOSYS    := yosys
 
 ifeq ($(FLOW_HOME),)
@@ -16,7 +18,7 @@ RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 LOADER   := flow/config.tcl flow/load.tcl constraints/func.sdc
 LIBRARY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan pdn global place image checks ci FORCE \
+.PHONY: all synth floorplan pdn global place cts route final gds image checks ci signoff FORCE \
         check-floorplan check-fanout check-balance check-slvt \
         signoff-function signoff-early flow-check-global flow-check-place
 all: place image
@@ -140,6 +142,60 @@ $(BUILD)/layout_placed.png: $(BUILD)/4_place.odb flow/boxes.tcl flow/image.py
 image: $(BUILD)/layout_placed.png
 
 # ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The later stages are pinned to their own cores, so that a long route
+# keeps a steady speed beside other jobs.
+
+$(BUILD)/cts.sum: $(BUILD)/4_place.odb flow/cts.tcl flow/reports.tcl $(LOADER) FORCE
+	$(stamp)
+
+$(BUILD)/5_cts.odb: $(BUILD)/cts.sum
+	$(call run,$(PINNED) $(OPENROAD) flow/cts.tcl,5_cts)
+
+cts: $(BUILD)/5_cts.odb
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+$(BUILD)/grt.sum: $(BUILD)/5_cts.odb flow/global_route.tcl $(LOADER) FORCE
+	$(stamp)
+
+$(BUILD)/6_1_grt.odb: $(BUILD)/grt.sum
+	$(call run,$(PINNED) $(OPENROAD) flow/global_route.tcl,6_1_grt)
+
+$(BUILD)/route.sum: $(BUILD)/6_1_grt.odb flow/detail_route.tcl $(LOADER) FORCE
+	$(stamp)
+
+$(BUILD)/6_2_route.odb: $(BUILD)/route.sum
+	$(call run,$(PINNED) $(OPENROAD) flow/detail_route.tcl,6_2_route)
+
+route: $(BUILD)/6_2_route.odb
+
+# ---------------------------------------------------------------------------
+# Final views
+# ---------------------------------------------------------------------------
+# The final stage writes the database and the DEF together, and the GDS is
+# streamed from that DEF.
+
+$(BUILD)/final.sum: $(BUILD)/6_2_route.odb flow/final.tcl $(LOADER) FORCE
+	$(stamp)
+
+$(BUILD)/6_final.odb: $(BUILD)/final.sum
+	$(call run,$(PINNED) $(OPENROAD) flow/final.tcl,6_final)
+
+final: $(BUILD)/6_final.odb
+
+$(BUILD)/gds.sum: $(BUILD)/6_final.odb flow/gds.py FORCE
+	$(stamp)
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.sum
+	$(call run,$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $@,6_final_gds)
+
+gds: $(BUILD)/6_final.gds
+
+# ---------------------------------------------------------------------------
 # Flow checks
 # ---------------------------------------------------------------------------
 # Unconstrained endpoints, constraints that match nothing, misplaced SRAMs
@@ -183,6 +239,15 @@ signoff-function:
 
 signoff-early: $(BUILD)/4_place.odb
 	signoff run signoff/pimc.toml --early $<
+
+# The whole sign-off of the routed block, then the project's own checks.
+signoff: $(BUILD)/6_final.gds
+	signoff run signoff/pimc.toml
+	$(ODB_PY) scripts/check_fanout.py $(BUILD)/1_synth.odb
+	$(ODB_PY) scripts/check_fanout.py $(BUILD)/6_final.odb
+	$(ODB_PY) scripts/check_balance.py $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	$(ODB_PY) scripts/check_slvt.py $(BUILD)/6_final.odb
+	$(ODB_PY) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb
 
 # ---------------------------------------------------------------------------
 # Continuous integration

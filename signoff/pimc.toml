@@ -2,8 +2,11 @@
 # pimc.toml : sign-off configuration of the pimc block
 # ===========================================================================
 
-include = "signoff/pimc.limits.toml"
-design  = "design.json"
+include  = "signoff/pimc.limits.toml"
+design   = "design.json"
+
+# Every tool's time-out is tripled for a flat block of 75,000 cells.
+patience = 3
 
 # ---------------------------------------------------------------------------
 # Views from the flow
@@ -11,7 +14,8 @@ design  = "design.json"
 
 [files]
 synth = "build/pimc/1_synth.v"
-odb   = "build/pimc/4_place.odb"
+odb   = "build/pimc/6_final.odb"
+gds   = "build/pimc/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
