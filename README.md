@@ -17,23 +17,26 @@ rotator, filter, tracker with the covariance SRAM, and the output unit at
 the east end.*
 
 **Status: not signed off.** The RTL is frozen, the bench passes, and the
-flow runs through placement in CI. A first clock tree, global route and
-detailed route ran on the placed database of run 3; the whole `signoff`
-run on a routed layout is still to come, and every known miss stands in
+flow runs through placement in CI. A first clock tree, route and GDS (run
+6) were built from the placed database of run 3, with no routing overflow
+and no router violations; the whole `signoff` run on that layout did not
+complete in this session, and every known miss stands in
 `signoff/pending`.
 
 ## Targets and results
 
 The placed figures come from run 5, the CI run of commit 10c1818 (the
 frozen RTL in its fixed outline), with ideal clocks and placement
-parasitics. The clock-tree and global-route figures come from run 6, on
-the placed database of run 3 (commit 99a9b44). Function figures come from
-`signoff run --only lock,design,bench,coverage,mutants` on the frozen RTL.
+parasitics. The routed figures come from run 6, on the placed database of
+run 3 (commit 99a9b44) with the back-end stages of commit b1ceedd, timed
+by the flow with its own extraction, not by `signoff`. Function figures
+come from `signoff run --only lock,design,bench,coverage,mutants` on the
+frozen RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock at SS with 5% OCV | 889 ps, setup WNS ≥ 0 | −10.7 ps WNS, −112 ps TNS placed; −28.6 ps, −144 ps after global route | runs 5 and 6 |
-| Hold at FF | ≥ 0 | +1.0 ps after global route | run 6 |
+| Clock at SS with 5% OCV | 889 ps, setup WNS ≥ 0 | −10.7 ps WNS placed (run 5); +2.2 ps routed (run 6) | runs 5 and 6 |
+| Hold at FF | ≥ 0 | −7.9 ps routed, one transmit port path (fails) | run 6 |
 | Throughput per antenna | ≥ 245.76 MSPS | 281.21 MSPS | bench `workload` |
 | History read to output | ≤ 20 cycles | 13 (antenna 0), 11 (antenna 1) | bench |
 | Receive input to output | ≤ 4 cycles | 2 | bench |
@@ -46,7 +49,8 @@ the placed database of run 3 (commit 99a9b44). Function figures come from
 | Size | about 50,000 placed cells | 66,013 logic cells at three taps | run 5 |
 | Line and branch coverage | ≥ 90% | 99.85% lines, 99.0% branches | sign-off, coverage |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 (open), 16 of 20 | sign-off, mutants |
-| Sign-off | SIGNOFF PASS | not run on a routed layout | — |
+| Routing | no overflow, no violations | 0 overflow, 0 router violations, 508 mm of wire | run 6 |
+| Sign-off | SIGNOFF PASS | not completed on a routed layout | — |
 
 The history delay reaches 255 samples only at frame delays of 0 and 1
 (specification, section 6), and with both kernels of an antenna active the
