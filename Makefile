@@ -21,7 +21,7 @@ LIBRARY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 .PHONY: all synth floorplan pdn global place cts route final gds image checks ci signoff FORCE \
         check-floorplan check-fanout check-balance check-slvt \
         signoff-function signoff-early flow-check-global flow-check-place
-all: place image
+all: gds image
 
 # ---------------------------------------------------------------------------
 # Content stamps

@@ -71,8 +71,11 @@ It runs `signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants
 the flow through placement with its flow checks after global and detailed
 placement, `signoff run --early` on the placed database, and the floorplan
 and scan check. `make` builds every stage from the committed files into
-`build/pimc`, saving a database after each stage. `make checks` runs the
-project's own fanout, stage-balance, SLVT and floorplan checks.
+`build/pimc`, through the clock tree, routing and the GDS, saving a
+database after each stage; a stage reruns when the content of its inputs
+changes. `make signoff` runs the whole sign-off on the routed block and
+then the project's own fanout, stage-balance, SLVT and floorplan checks on
+it. The route takes about an hour on 8 threads.
 
 ## Repository
 
@@ -84,7 +87,7 @@ project's own fanout, stage-balance, SLVT and floorplan checks.
 | `model/` | Bit-exact, cycle-exact reference model in Python |
 | `tb/`, `tests/` | Top-level testbench, generated vectors and their generator, unit benches |
 | `constraints/` | SDC for modes `func` and `shift` |
-| `flow/` | Synthesis, scan, floorplan, power grid and placement stages |
+| `flow/` | Synthesis, scan, floorplan, power grid, placement, clock tree, routing and GDS stages |
 | `scripts/` | Own checks: fanout, stage balance, SLVT share, floorplan and scan |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `runs/` | Run table and run records |
