@@ -82,10 +82,11 @@ at the east end.
 3.2 Coordinates
 ---------------
 
-The outline is a 5:1 strip with its long edges north and south, set from
-the synthesized area at RTL freeze. Region G spans x = 265 µm to 296 µm
-in the first floorplan estimate. The die size and the final pin
-coordinates come with the first routed release, in its LEF.
+The outline is a 5:1 strip with its long edges north and south, fixed at
+RTL freeze: the die is 336.150 µm by 67.230 µm (22,599 µm²). The plan's
+region G (x = 265 µm to 296 µm of a 296 µm core) scales to the east end
+of the 331.830 µm core. The final pin coordinates come with the first
+signed-off release, in its LEF.
 
 4 Output stream
 ===============
