@@ -23,5 +23,5 @@ not produce the figure.
    3   Kept clones                  place     −3.3      −24.5      −9.2      —        —     11,102      003_kept_clones
    4   Fanout clones                place     −38.5     −14,775    −9.5      —        —     11,194      004_fanout_clones
    5   Frozen RTL, fixed outline    place     −10.7     −112.1     −9.4      —        —     11,199      005_freeze
-   6   Run 3 placement, routed      final     +2.2      0          −7.9      0        0     12,470      006_first_route
+   6   Run 3 placement, routed      sign-off  +2.2      0          −6.3      0        0     12,470      006_first_route
    === ============================ ========= ========= ========== ========= ======== ===== =========== ==================

@@ -18,25 +18,27 @@ the east end.*
 
 **Status: not signed off.** The RTL is frozen, the bench passes, and the
 flow runs through placement in CI. A first clock tree, route and GDS (run
-6) were built from the placed database of run 3, with no routing overflow
-and no router violations; the whole `signoff` run on that layout did not
-complete in this session, and every known miss stands in
-`signoff/pending`.
+6) were built from the placed database of run 3, and one whole `signoff`
+run judged that layout: SIGNOFF FAIL, with DRC, LVS, routing, the grid and
+IR drop clean, setup met, and five timing, port and register-matching
+items open. Every known miss stands in `signoff/pending`.
 
 ## Targets and results
 
 The placed figures come from run 5, the CI run of commit 10c1818 (the
 frozen RTL in its fixed outline), with ideal clocks and placement
-parasitics. The routed figures come from run 6, on the placed database of
-run 3 (commit 99a9b44) with the back-end stages of commit b1ceedd, timed
-by the flow with its own extraction, not by `signoff`. Function figures
-come from `signoff run --only lock,design,bench,coverage,mutants` on the
-frozen RTL.
+parasitics. The routed figures come from the whole `signoff` run on run 6,
+the placed database of run 3 (commit 99a9b44) routed with the back-end
+stages of commit b1ceedd; the frozen RTL has not been routed yet. Function
+figures come from `signoff run --only lock,design,bench,coverage,mutants`
+on the frozen RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock at SS with 5% OCV | 889 ps, setup WNS ≥ 0 | −10.7 ps WNS placed (run 5); +2.2 ps routed (run 6) | runs 5 and 6 |
-| Hold at FF | ≥ 0 | −7.9 ps routed, one transmit port path (fails) | run 6 |
+| Clock at SS with 5% OCV | 889 ps, setup WNS ≥ 0 | +2.2 ps routed (run 6); −10.7 ps placed (run 5) | sign-off, slack |
+| Hold at FF | ≥ 0 | −6.3 ps on 1 of 16,085 endpoints (fails) | sign-off, slack |
+| Clock slew at TT | ≤ 60 ps | 82.3 ps on 8 of 7,808 pins (fails) | sign-off, clocks |
+| Port register skew | ≤ 44.45 ps | 45.8 ps on one register (fails) | sign-off, clocks |
 | Throughput per antenna | ≥ 245.76 MSPS | 281.21 MSPS | bench `workload` |
 | History read to output | ≤ 20 cycles | 13 (antenna 0), 11 (antenna 1) | bench |
 | Receive input to output | ≤ 4 cycles | 2 | bench |
@@ -44,13 +46,13 @@ frozen RTL.
 | SLVT share | ≤ 32% of cells | 1.2% | run 5, `make check-slvt` |
 | Stage balance | ≤ 133 ps spread | 190.4 ps (fails) | run 5, `make check-balance` |
 | Register fanout | ≤ 24 loads | 4 registers at 36 (fails) | run 5, `make check-fanout` |
-| Static IR drop | ≤ 2% per rail | not run | — |
+| Static IR drop | ≤ 2% per rail | 1.52% at 74.0 mW | sign-off, ir |
 | Outline | 5:1, 53% start | 336.150 × 67.230 µm (22,599 µm²), 52.7% start, 54% placed | run 5 |
 | Size | about 50,000 placed cells | 66,013 logic cells at three taps | run 5 |
 | Line and branch coverage | ≥ 90% | 99.85% lines, 99.0% branches | sign-off, coverage |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 (open), 16 of 20 | sign-off, mutants |
-| Routing | no overflow, no violations | 0 overflow, 0 router violations, 508 mm of wire | run 6 |
-| Sign-off | SIGNOFF PASS | not completed on a routed layout | — |
+| Routing, DRC, LVS | clean | 0 overflow, 0 router violations, LVS clean, DRC clean on the 48 of 238 windows that it samples | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (rtl, slack, clocks, electrical; mutants open) | run 6 |
 
 The history delay reaches 255 samples only at frame delays of 0 and 1
 (specification, section 6), and with both kernels of an antenna active the
