@@ -18,8 +18,8 @@ RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 LOADER   := flow/config.tcl flow/load.tcl constraints/func.sdc
 LIBRARY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan pdn global place cts route final gds image checks ci signoff FORCE \
-        check-floorplan check-fanout check-balance check-slvt \
+.PHONY: all synth floorplan pdn global place cts route eco final gds image checks ci signoff FORCE \
+        check-floorplan check-fanout check-balance check-slvt check-scan eco \
         signoff-function signoff-early flow-check-global flow-check-place
 all: gds image
 
@@ -174,12 +174,26 @@ $(BUILD)/6_2_route.odb: $(BUILD)/route.sum
 route: $(BUILD)/6_2_route.odb
 
 # ---------------------------------------------------------------------------
+# ECO on the routed block
+# ---------------------------------------------------------------------------
+# Hold, port-register skew and setup are repaired on extracted parasitics,
+# and the changed nets are routed again.
+
+$(BUILD)/eco.sum: $(BUILD)/6_2_route.odb flow/eco.tcl flow/port_skew.tcl $(LOADER) FORCE
+	$(stamp)
+
+$(BUILD)/6_3_eco.odb: $(BUILD)/eco.sum
+	$(call run,$(PINNED) $(OPENROAD) flow/eco.tcl,6_3_eco)
+
+eco: $(BUILD)/6_3_eco.odb
+
+# ---------------------------------------------------------------------------
 # Final views
 # ---------------------------------------------------------------------------
 # The final stage writes the database and the DEF together, and the GDS is
 # streamed from that DEF.
 
-$(BUILD)/final.sum: $(BUILD)/6_2_route.odb flow/final.tcl $(LOADER) FORCE
+$(BUILD)/final.sum: $(BUILD)/6_3_eco.odb flow/final.tcl $(LOADER) FORCE
 	$(stamp)
 
 $(BUILD)/6_final.odb: $(BUILD)/final.sum
@@ -227,7 +241,10 @@ check-balance: $(BUILD)/4_place.odb
 check-slvt: $(BUILD)/4_place.odb
 	$(ODB_PY) scripts/check_slvt.py $<
 
-checks: check-floorplan check-fanout check-balance check-slvt
+check-scan: $(BUILD)/4_place.odb
+	$(ODB_PY) scripts/scan_shift.py $< --work $(BUILD)/scan
+
+checks: check-floorplan check-fanout check-balance check-slvt check-scan
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -248,16 +265,18 @@ signoff: $(BUILD)/6_final.gds
 	$(ODB_PY) scripts/check_balance.py $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	$(ODB_PY) scripts/check_slvt.py $(BUILD)/6_final.odb
 	$(ODB_PY) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb
+	$(ODB_PY) scripts/scan_shift.py $(BUILD)/6_final.odb --work $(BUILD)/scan_final
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 # The testbench, the flow through placement with its own checks after
 # global and detailed placement, the early sign-off of the placed database,
-# and the floorplan and scan check. The keep-outs are judged only once the
+# the floorplan and scan check, and the scan shift simulation through every
+# chain. The keep-outs are judged only once the
 # cells are legalized.
 
-CI_STEPS := signoff-function flow-check-global flow-check-place signoff-early check-floorplan
+CI_STEPS := signoff-function flow-check-global flow-check-place signoff-early check-floorplan check-scan
 
 ci:
 	@passed=0; failed=0; start=$$(date +%s); \

@@ -147,10 +147,25 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -repair_clock_nets
 
+# Each SRAM gets a buffer of its own beside the leaf buffer of its register,
+# on the same branch. Its 25 fF clock pin on the leaf itself slowed the edge
+# at the leaf's registers beyond the clock slew limit (run 6).
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 foreach {sram register} $sram_clocks {
     set leaf [[[$block findInst $register] findITerm CLK] getNet]
-    [[$block findInst $sram] findITerm clk] connect $leaf
-    puts "$sram: clock [$leaf getName]"
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    set branch [[$leaf_buffer findITerm A] getNet]
+
+    set name [string map {/ _ \\ {}} $sram]
+    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
+    set net [odb::dbNet_create $block clknet_sram_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $net
+    [[$block findInst $sram] findITerm clk] connect $net
+    $buffer setLocation {*}[$leaf_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "$sram: clock [$net getName] from [$branch getName], beside [$leaf_buffer getName]"
 }
 
 # Trunk buffers, for the record

@@ -4,7 +4,7 @@
 
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage $build/6_2_route.odb
+load_stage $build/6_3_eco.odb
 
 # ---------------------------------------------------------------------------
 # Final views

@@ -35,21 +35,23 @@ report_worst_slack -min -digits 1
 # ---------------------------------------------------------------------------
 # Repair on routed wires
 # ---------------------------------------------------------------------------
-# Changed nets are routed again incrementally, and the overlaps that the
-# new buffers leave are legalized in between.
+# The first route only gives the repair its wires. The incremental router
+# left overflow around the new hold buffers (run 7), and a whole route takes
+# seconds, so the repaired placement is routed again from the start.
 
 # As after the tree, setup is repaired with scan_en at 0 and hold with it
 # free, so the scan hops keep their hold repair.
 
-global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 72
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_utilization 72
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-global_route -end_incremental \
-    -congestion_report_file $build/reports/6_1_congestion_repair.rpt
+
+global_route -congestion_iterations 100 \
+    -congestion_report_file $build/reports/6_1_congestion_repair.rpt \
+    -verbose
 
 # ---------------------------------------------------------------------------
 # Antennas

@@ -103,6 +103,34 @@ def release(bterm):
 
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# Every output port is driven by a buffer of its own, as the data ports are
+# after synthesis. The buffer starts at the port and is legalized with the
+# rest of the cells.
+
+buffer_master = tech.getDB().findMaster("BUFx2_ASAP7_75t_L")
+supplies = {net.getSigType(): net for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")}
+
+
+def port_buffer(bterm, source):
+    name = bterm.getName().replace("[", "_").replace("]", "")
+    buffer = odb.dbInst_create(block, buffer_master, f"{name}_buffer")
+    buffer.findITerm("A").connect(source)
+    port_net = odb.dbNet_create(block, f"{name}_port")
+    buffer.findITerm("Y").connect(port_net)
+    pin = bterm.getBBox()
+    x = min(pin.xMin(), core.xMax() - buffer_master.getWidth())
+    y = min(max(pin.yMin(), core.yMin()), core.yMax() - buffer_master.getHeight())
+    for iterm in buffer.getITerms():
+        if iterm.getSigType() in supplies:
+            iterm.connect(supplies[iterm.getSigType()])
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("PLACED")
+    return port_net
+
+
+# ---------------------------------------------------------------------------
 # Stitch
 # ---------------------------------------------------------------------------
 
@@ -120,7 +148,7 @@ for chain, flops in enumerate(bands):
 
     scan_output = block.findBTerm(f"scan_out[{chain}]")
     release(scan_output)
-    scan_output.connect(previous)
+    scan_output.connect(port_buffer(scan_output, previous))
     print(f"chain {chain}: {len(flops)} flops, scan_in[{chain}] to scan_out[{chain}]")
 
 design.writeDb(target)
