@@ -21,7 +21,10 @@ flow runs through placement in CI. A first clock tree, route and GDS (run
 6) were built from the placed database of run 3, and one whole `signoff`
 run judged that layout: SIGNOFF FAIL, with DRC, LVS, routing, the grid and
 IR drop clean, setup met, and five timing, port and register-matching
-items open. Every known miss stands in `signoff/pending`.
+items open. Every known miss stands in `signoff/pending`. Run 7 takes the
+frozen RTL through the clock tree and global route with the fixes for run
+6's misses (`runs/007_frozen_route.rst`); its routed figures are not in
+yet.
 
 ## Targets and results
 
@@ -71,13 +74,18 @@ runs through `.ci/run`, is:
 
 It runs `signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with its flow checks after global and detailed
-placement, `signoff run --early` on the placed database, and the floorplan
-and scan check. `make` builds every stage from the committed files into
-`build/pimc`, through the clock tree, routing and the GDS, saving a
+placement, `signoff run --early` on the placed database, the floorplan
+and scan check, and the scan shift simulation of the eight chains
+(`scripts/scan_shift.py`). `make` builds every stage from the committed files into
+`build/pimc`, through the clock tree, routing, an ECO stage on the
+routed block (hold, port-register skew, power recovery and setup on
+extracted parasitics, then a second route) and the GDS, saving a
 database after each stage; a stage reruns when the content of its inputs
-changes. `make signoff` runs the whole sign-off on the routed block and
-then the project's own fanout, stage-balance, SLVT and floorplan checks on
-it. The route takes about an hour on 8 threads.
+changes. `make signoff` runs the whole sign-off on the final block and
+then the project's own fanout, stage-balance, SLVT, floorplan and scan
+shift checks on it. Each route takes about an hour on 8 threads; the
+time of a whole `make signoff` from an empty build folder has not been
+measured yet.
 
 ## Repository
 
@@ -90,6 +98,6 @@ it. The route takes about an hour on 8 threads.
 | `tb/`, `tests/` | Top-level testbench, generated vectors and their generator, unit benches |
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/` | Synthesis, scan, floorplan, power grid, placement, clock tree, routing and GDS stages |
-| `scripts/` | Own checks: fanout, stage balance, SLVT share, floorplan and scan |
+| `scripts/` | Own checks: fanout, stage balance, SLVT share, floorplan and scan, scan shift simulation |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `runs/` | Run table and run records |
