@@ -19,9 +19,9 @@ LOADER   := flow/config.tcl flow/load.tcl constraints/func.sdc
 LIBRARY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: all synth floorplan pdn global place cts route eco final gds image checks ci signoff FORCE \
-        check-floorplan check-fanout check-balance check-slvt check-scan eco \
+        check-floorplan check-fanout check-balance check-slvt check-scan eco views \
         signoff-function signoff-early flow-check-global flow-check-place
-all: gds image
+all: gds views image
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -208,6 +208,25 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.sum
 	$(call run,$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $@,6_final_gds)
 
 gds: $(BUILD)/6_final.gds
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# Each timing model is written in a session with its own corner alone.
+
+$(BUILD)/views.sum: $(BUILD)/6_final.odb flow/views.tcl $(LOADER) FORCE
+	$(stamp)
+
+$(BUILD)/views/pimc.lef: $(BUILD)/views.sum
+	$(call run,$(PINNED) $(OPENROAD) flow/views.tcl,views)
+
+$(BUILD)/views/pimc_SS.lib: $(BUILD)/views.sum
+	$(call run,env VIEW_CORNER=slow $(PINNED) $(OPENROAD) flow/views.tcl,views_SS)
+
+$(BUILD)/views/pimc_FF.lib: $(BUILD)/views.sum
+	$(call run,env VIEW_CORNER=fast $(PINNED) $(OPENROAD) flow/views.tcl,views_FF)
+
+views: $(BUILD)/views/pimc.lef $(BUILD)/views/pimc_SS.lib $(BUILD)/views/pimc_FF.lib
 
 # ---------------------------------------------------------------------------
 # Flow checks

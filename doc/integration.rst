@@ -26,23 +26,33 @@ the interface document, and its internals in the specification.
 2 Views
 =======
 
-The repository's Makefile builds the hand-off views below from a clean
-checkout into ``build/``. None of them is kept in the repository.
+``make views`` builds the hand-off views below from the final database
+into ``build/pimc/views/``, and ``make`` builds them with the GDS. None
+of them is kept in the repository.
 
 .. table:: Hand-off views
 
-   ================ ===========================================================
-   View             Content
-   ================ ===========================================================
-   GDS              Layout of the routed macro
-   LEF              Abstract with size, pins, supply pins and obstructions
-   Liberty, SS      Timing model at SS, 0.63 V, 100 °C, for setup and hold
-   Liberty, FF      Timing model at FF, for hold
-   Netlist          Verilog netlist of the routed macro, with scan stitched
-   SPEF             Extracted parasitics of the routed macro, per corner
-   SDC, ``func``    ``clk`` at 889 ps, ``scan_en`` held at 0, port budgets
-   SDC, ``shift``   ``clk`` at 10 ns, ``scan_en`` held at 1, port budgets
-   ================ ===========================================================
+   ================ ===================== =====================================================
+   View             File                  Content
+   ================ ===================== =====================================================
+   GDS              ``6_final.gds``       Layout of the routed macro (in ``build/pimc/``)
+   LEF              ``pimc.lef``          Abstract with size, pins, M9 supply pins, obstructions
+   Liberty, SS      ``pimc_SS.lib``       Timing model at SS, 0.63 V, 100 °C, for setup and hold
+   Liberty, FF      ``pimc_FF.lib``       Timing model at FF, for hold
+   Netlist          ``pimc.v``            Verilog netlist of the routed macro, scan stitched
+   SPEF             ``pimc.spef``         Extracted parasitics (one rule set serves every corner)
+   SDC, ``func``    ``pimc.sdc``          ``clk`` at 889 ps, ``scan_en`` held at 0, port budgets
+   ================ ===================== =====================================================
+
+Each timing model is written in a session with its own corner alone and
+without the input driving cells, so that its clock-to-output and clock
+tree delays are those of that corner and hold nothing of the driver. The
+models carry neither the 5% on-chip variation nor the clock uncertainty,
+which the top level applies. The SDC is written by the flow, with every
+port delay resolved to its reference register, so it needs none of the
+procedures that the committed constraints source. Mode ``shift`` is
+given only by ``constraints/shift.sdc`` (``clk`` at 10 ns, ``scan_en``
+held at 1). The Liberty models list VDD and VSS as plain input pins.
 
 3 Pins
 ======
