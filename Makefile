@@ -19,7 +19,7 @@ LOADER   := flow/config.tcl flow/load.tcl constraints/func.sdc
 LIBRARY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: all synth floorplan pdn global place cts route eco final gds image checks ci signoff FORCE \
-        check-floorplan check-fanout check-balance check-slvt check-scan eco views \
+        check-floorplan check-fanout check-balance check-slvt check-scan check-reset eco views \
         signoff-function signoff-early flow-check-global flow-check-place
 all: gds views image
 
@@ -263,7 +263,10 @@ check-slvt: $(BUILD)/4_place.odb
 check-scan: $(BUILD)/4_place.odb
 	$(ODB_PY) scripts/scan_shift.py $< --work $(BUILD)/scan
 
-checks: check-floorplan check-fanout check-balance check-slvt check-scan
+check-reset: $(BUILD)/1_synth.v
+	python3 scripts/reset_x.py $< $(BUILD)/reset_x
+
+checks: check-floorplan check-fanout check-balance check-slvt check-scan check-reset
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -285,17 +288,18 @@ signoff: $(BUILD)/6_final.gds
 	$(ODB_PY) scripts/check_slvt.py $(BUILD)/6_final.odb
 	$(ODB_PY) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb
 	$(ODB_PY) scripts/scan_shift.py $(BUILD)/6_final.odb --work $(BUILD)/scan_final
+	python3 scripts/reset_x.py $(BUILD)/1_synth.v $(BUILD)/reset_x
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 # The testbench, the flow through placement with its own checks after
 # global and detailed placement, the early sign-off of the placed database,
-# the floorplan and scan check, and the scan shift simulation through every
-# chain. The keep-outs are judged only once the
-# cells are legalized.
+# the floorplan and scan check, the scan shift simulation through every
+# chain and the four-state reset simulation. The keep-outs are judged only
+# once the cells are legalized.
 
-CI_STEPS := signoff-function flow-check-global flow-check-place signoff-early check-floorplan check-scan
+CI_STEPS := signoff-function flow-check-global flow-check-place signoff-early check-floorplan check-scan check-reset
 
 ci:
 	@passed=0; failed=0; start=$$(date +%s); \
