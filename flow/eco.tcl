@@ -25,36 +25,52 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # ---------------------------------------------------------------------------
-# Netlist before the changes
+# Power recovery
 # ---------------------------------------------------------------------------
+# The carry-save stages kept over 180 ps of slack after placement while the
+# others end near zero. Cells with slack move to a slower threshold voltage
+# of the same footprint, which spends that slack, brings the stages' worst
+# slacks together and saves leakage, without moving any wire.
 
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-        }]]
-    }
-    return $pins
-}
-
-proc locations {} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        # A change of threshold voltage keeps the footprint and the pins.
-        set master [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] ""]
-        dict set found [$inst getName] [list [$inst getLocation] $master]
-    }
-    return $found
-}
-
-set pins_before      [net_pins]
-set locations_before [locations]
-set ::changed_nets   {}
-
-remove_fillers
+# The resizer's cell swaps crash in the global router's callbacks unless an
+# incremental global route is open, so one is opened here and closed before
+# the block is routed again.
 global_route -start_incremental
+repair_timing -recover_power 100 -match_cell_footprint -setup_margin 20
+report_worst_slack -max -digits 1
+
+# ---------------------------------------------------------------------------
+# Clock drivers
+# ---------------------------------------------------------------------------
+# A tree net whose slowest sink edge is over 85 ps at SS gets the next
+# stronger buffer. On run 6 one such net fed ten leaf buffers with a 137 ps
+# edge, and the port registers behind it were clocked 40 ps after the mean.
+
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set upsized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set size [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $clock_buffers] - 1} continue
+
+    set worst 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set pin [get_pins -quiet [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        if {$pin eq ""} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= 85} continue
+
+    set stronger [lindex $clock_buffers [expr {$size + 1}]]
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    puts [format "%s: %.1f ps at its sinks, %s" [$inst getName] $worst $stronger]
+    incr upsized
+}
+puts "clock drivers upsized: $upsized"
 
 # ---------------------------------------------------------------------------
 # Port registers
@@ -63,70 +79,50 @@ global_route -start_incremental
 source flow/port_skew.tcl
 
 # ---------------------------------------------------------------------------
-# Power recovery
-# ---------------------------------------------------------------------------
-# The carry-save stages kept over 180 ps of slack after placement while the
-# others end near zero. Cells with slack move to a slower threshold voltage
-# of the same footprint, which spends that slack, brings the stages' worst
-# slacks together and saves leakage, without moving any wire.
-
-repair_timing -recover_power 100 -match_cell_footprint -setup_margin 20
-report_worst_slack -max -digits 1
-
-# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
+
 # The extra hold margin covers the spread between this extraction and the
 # sign-off corners at the port registers (run 6: 1.6 ps).
 
+remove_fillers
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 15 -max_utilization 75
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_utilization 75
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 detailed_placement
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
-# Wires of changed nets
+# Route again
 # ---------------------------------------------------------------------------
-# A net whose pins changed or whose cells moved loses its wires, and is
-# routed again with the new ones.
+# The incremental global route left pins of untouched nets without guides,
+# and detailed routing then stopped on them (a trial on run 6). Every signal
+# wire is therefore removed and the block is routed again from the start,
+# which costs one detailed route.
 
-set pins_after      [net_pins]
-set locations_after [locations]
-set moved {}
-dict for {name place} $locations_after {
-    if {![dict exists $locations_before $name] || [dict get $locations_before $name] ne $place} {
-        dict set moved $name 1
-    }
-}
-
-set rerouted 0
+catch {global_route -end_incremental}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    set name [$net getName]
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
-    if {!$changed} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $moved [[$iterm getInst] getName]]} {
-                set changed 1
-                break
-            }
-        }
-    }
-    if {$changed || $net in $::changed_nets} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
 }
-puts "cells moved or resized: [dict size $moved], nets to route again: $rerouted"
 
-global_route -end_incremental \
-    -congestion_report_file $build/reports/6_3_congestion.rpt
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.20
+pin_access
+global_route -congestion_iterations 100 \
+    -congestion_report_file $build/reports/6_3_congestion.rpt \
+    -verbose
+repair_antennas -iterations 5
+check_antennas
 
 # ---------------------------------------------------------------------------
 # Fill and route

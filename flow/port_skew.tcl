@@ -7,7 +7,7 @@
 # leaf of the same gating whose registers are clocked at least 15 ps closer
 # to the mean.
 # Sourced by the ECO stage on extracted parasitics, because the estimates
-# after the tree were 20 ps off the extracted arrivals (run 7).
+# after the tree were up to 20 ps off the extracted arrivals (run 6).
 
 set port_skew_target  40e-12
 set leaf_gain         15e-12
@@ -133,7 +133,6 @@ foreach name $port_registers {
     }
     $iterm disconnect
     $iterm connect $best
-    lappend ::changed_nets $own $best
     dict lappend leaves [$best getName] [expr {$mean + $best_gap}]
     puts [format "%s: %+.1f ps, moved from %s to %s" $name [expr {$gap * 1e12}] [$own getName] [$best getName]]
     incr moved
