@@ -52,6 +52,8 @@ on the frozen RTL.
 | Static IR drop | ≤ 2% per rail | 1.52% at 74.0 mW | sign-off, ir |
 | Outline | 5:1, 53% start | 336.150 × 67.230 µm (22,599 µm²), 52.7% start, 54% placed | run 5 |
 | Size | about 50,000 placed cells | 66,013 logic cells at three taps | run 5 |
+| Scan shift, 8 chains | every chain flushes | 7,958 flops on 8 chains (721 to 1,158), all pass | run 7 placed, `make check-scan` |
+| Control outputs after reset | never unknown | out_valid and out_rdbk known from t_a + 3 on | synthesized netlist, `make check-reset` |
 | Line and branch coverage | ≥ 90% | 99.85% lines, 99.0% branches | sign-off, coverage |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 (open), 16 of 20 | sign-off, mutants |
 | Routing, DRC, LVS | clean | 0 overflow, 0 router violations, LVS clean, DRC clean on the 48 of 238 windows that it samples | sign-off |
@@ -62,10 +64,20 @@ The history delay reaches 255 samples only at frame delays of 0 and 1
 tracker converges over several thousand samples (review finding R21).
 Both are listed in `signoff/pending`.
 
+The four-state reset simulation runs on the synthesized netlist, since
+Icarus 13.0 does not elaborate the filter and tracker RTL (a loop index on
+an inner dimension of a packed array). In it, some data bits of valid
+output words turn unknown after the first tracker commit. They were traced
+to four-state pessimism at a zero word shifted by unloaded registers and at
+the never-reset accumulator of the tracker MAC, and two-state runs from
+several random starts gave identical words. In mode `func` the scan
+outputs follow the last flop of their chains and are unknown until those
+are loaded; the interface does not define them there.
+
 ## Build and test
 
 The project needs the machine's tools on `PATH`: the `signoff` command,
-OpenROAD, Yosys with `read_slang`, Verilator 5, Python 3 and KLayout's
+OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, Python 3 and KLayout's
 Python module (`$PYTHON_EXE`), with `FLOW_HOME` pointing at the
 OpenROAD flow scripts for the ASAP7 platform. The test command, which CI
 runs through `.ci/run`, is:
@@ -75,15 +87,17 @@ runs through `.ci/run`, is:
 It runs `signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with its flow checks after global and detailed
 placement, `signoff run --early` on the placed database, the floorplan
-and scan check, and the scan shift simulation of the eight chains
-(`scripts/scan_shift.py`). `make` builds every stage from the committed files into
+and scan check, the scan shift simulation of the eight chains
+(`scripts/scan_shift.py`) and the four-state reset simulation
+(`scripts/reset_x.py`, Icarus). `make` builds every stage from the committed files into
 `build/pimc`, through the clock tree, routing, an ECO stage on the
 routed block (hold, port-register skew, power recovery and setup on
 extracted parasitics, then a second route) and the GDS, saving a
 database after each stage; a stage reruns when the content of its inputs
 changes. `make signoff` runs the whole sign-off on the final block and
-then the project's own fanout, stage-balance, SLVT, floorplan and scan
-shift checks on it. Each route takes about an hour on 8 threads; the
+then the project's own fanout, stage-balance, SLVT, floorplan, scan
+shift and reset checks on it. `make views` writes the hand-off views
+(LEF, SS and FF Liberty, netlist, SPEF, SDC) into `build/pimc/views`. Each route takes about an hour on 8 threads; the
 time of a whole `make signoff` from an empty build folder has not been
 measured yet.
 
