@@ -139,7 +139,10 @@ $(BUILD)/layout_placed.png: $(BUILD)/4_place.odb flow/boxes.tcl flow/image.py
 	$(call run,env STAGE_ODB=$< STAGE_BOXES=$(BUILD)/4_place.boxes $(OPENROAD) flow/boxes.tcl,boxes)
 	$(call run,$(PYTHON_EXE) flow/image.py $(BUILD)/4_place.boxes $@,image)
 
-image: $(BUILD)/layout_placed.png
+$(BUILD)/layout_routed.png: $(BUILD)/6_final.gds flow/gds_image.py
+	$(call run,$(PYTHON_EXE) flow/gds_image.py $< $@,image_routed)
+
+image: $(BUILD)/layout_placed.png $(BUILD)/layout_routed.png
 
 # ---------------------------------------------------------------------------
 # Clock tree

@@ -232,14 +232,15 @@ for key in ("signal_layers", "clock_layers"):
     top = setting(key).split("-")[-1]
     check(f"settings/{key}", layer_number(top) <= layer_number(TOP_SIGNAL_LAYER), f"{setting(key)}")
 high = set()
-shape = odb.dbShape()
+decoder = odb.dbWireDecoder()
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
         continue
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(net.getWire())
-    while shapes.next(shape):
-        layer = shape.getTechLayer()
+    decoder.begin(net.getWire())
+    while (opcode := decoder.next()) != odb.dbWireDecoder.END_DECODE:
+        if opcode not in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            continue
+        layer = decoder.getLayer()
         if layer and layer.getType() == "ROUTING" and layer_number(layer.getName()) > layer_number(TOP_SIGNAL_LAYER):
             high.add(net.getName())
 check("routing/signal_layers", not high, " ".join(sorted(high)[:5]))
