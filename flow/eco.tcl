@@ -82,11 +82,14 @@ source flow/port_skew.tcl
 # Repair
 # ---------------------------------------------------------------------------
 
-# The extra hold margin covers the spread between this extraction and the
-# sign-off corners at the port registers (run 6: 1.6 ps).
+# Slew is repaired on the extracted wires first, since run 7's routed u_tx
+# nets were over the Liberty limit that global routing had met. The extra
+# hold margin covers the spread between this extraction and the sign-off
+# corners (run 6: 1.6 ps at a port register).
 
 remove_fillers
 unset_case_analysis [get_ports scan_en]
+repair_design
 repair_timing -hold -hold_margin 15 -max_utilization 75
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_utilization 75

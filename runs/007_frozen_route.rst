@@ -7,7 +7,9 @@ Run 7: frozen RTL through tree and routing
 ==========================================
 
 Run 7 built the frozen RTL from an empty build folder with the stages of
-commit 4145089, on 8 pinned threads. Synthesis and placement repeat run 5
+commit 4145089, on 8 pinned threads. Its stitch step ran just before the
+scan buffers' supply pins were connected there, which the placement
+stage's global_connect then did, so the placed database is the same. Synthesis and placement repeat run 5
 exactly (66,013 logic cells, WNS −10.7 ps, TNS −112.1 ps, 54%). Three
 changes answer the misses of run 6.
 
@@ -63,6 +65,64 @@ guides on nets that the ECO had not touched and then crashed
 (segmentation fault after 46 minutes). The ECO stage therefore removes
 every signal wire after its repairs and routes the block again.
 
-Not done in this run at the time of writing: detailed route, the ECO, the
-final database and the whole sign-off. Their figures are added here when
-they exist.
+Detailed routing took 68 minutes on 8 threads (4,092 s) and ended with
+no router violations and 709,257 vias::
+
+   [INFO DRT-0199]   Number of violations = 0.
+
+The ECO stage was not yet in the chain when the route ended, so the final
+database, SPEF and GDS of run 7 were written from the routed database
+directly with the steps of ``flow/final.tcl`` (the flow's extraction then
+read +5.3 ps setup and −2.6 ps hold), and the whole sign-off judged them
+in 18 minutes: SIGNOFF FAIL, 24 checks passed. DRC (48 of 238 windows),
+LVS, routing, the grid, power (73.7 mW) and IR drop (1.73%) pass, setup
+is met at +5.3 ps, and the record check lies within 2% of
+``runs/signoff.csv``. The port buffers, the port-register skew (27.9 ps
+against 44.45 ps) and the register matching of the output queue now pass,
+and their pending rows were removed. These remain:
+
+.. table:: Sign-off misses on run 7
+
+   ===================== ================================ =========================================
+   Item                  Figure                           Cause
+   ===================== ================================ =========================================
+   slack hold FF         −2.6 ps, 1 of 16,386 endpoints   u_history/buffer_b0[31] into an SRAM
+                                                          data input
+   clocks slew TT        76.2 ps against 60 ps, 9 pins    Leaf of a kernel clock-gate clone
+   electrical slew SS    351 ps against 320 ps, 3 pins    Routed u_tx net longer than estimated
+   ===================== ================================ =========================================
+
+The project's own checks on the same database: scan shift passes on all
+eight chains, the floorplan check passes (608 items), SLVT passes, the
+reset simulation passes, the fanout check fails as before (four history
+registers at 36 loads) and the stage balance is 160.6 ps against 133 ps::
+
+   square 1              155 registers  worst setup slack    189.1 ps
+   rotate 1              134 registers  worst setup slack    186.0 ps
+   filter 2              546 registers  worst setup slack     28.5 ps
+   10 stages, spread 160.6 ps, limit 133 ps
+
+.. table:: Run 7 against run 6 at sign-off
+
+   ===================== ============== ==============
+   Figure                Run 6          Run 7
+   ===================== ============== ==============
+   Setup slack, SS       +2.2 ps        +5.3 ps
+   Hold slack, FF        −6.3 ps        −2.6 ps
+   Port-register skew    45.8 ps        27.9 ps
+   Clock slew, TT        82.3 ps        76.2 ps
+   Clock skew            82.3 ps        45.5 ps
+   Power                 74.0 mW        73.7 mW
+   IR drop               1.52%          1.73%
+   Vias                  714,694        709,257
+   ===================== ============== ==============
+
+The ECO stage (commit 3ee69f5) was then started on run 7's routed
+database, with threshold-voltage recovery, three clock drivers upsized,
+no port register over 40 ps to move, and 273 hold buffers from its
+15 ps margin; its second route had not ended when this record was
+written. Slew repair on the extracted wires was added to the stage after
+this sign-off run and has not been run. ``make signoff`` has not been
+run in one piece from an empty build folder; the stages of run 7 took
+7 minutes to placement, 11 for the tree, 10 for global route and 68 for
+detailed route on 8 threads.

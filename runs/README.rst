@@ -24,5 +24,5 @@ not produce the figure.
    4   Fanout clones                place     −38.5     −14,775    −9.5      —        —     11,194      004_fanout_clones
    5   Frozen RTL, fixed outline    place     −10.7     −112.1     −9.4      —        —     11,199      005_freeze
    6   Run 3 placement, routed      sign-off  +2.2      0          −6.3      0        0     12,470      006_first_route
-   7   Frozen RTL, routed           global    −8.0      −60.2      +6.7      0        —     12,534      007_frozen_route
+   7   Frozen RTL, routed           sign-off  +5.3      0          −2.6      0        0     12,534      007_frozen_route
    === ============================ ========= ========= ========== ========= ======== ===== =========== ==================

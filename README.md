@@ -10,54 +10,53 @@ is one flat ASAP7 macro, `pimc`, clocked at 1.125 GHz (889 ps) at SS,
 0.63 V, 100 °C with 5% OCV, with four 256x32 history SRAMs and one 128x64
 covariance SRAM in a 5:1 strip.
 
-![Placed layout](doc/layout_placed.png)
+![Routed layout](doc/layout_routed.png)
 
-*Placed layout of run 5, drawn by `flow/image.py`: history SRAMs at the west end, kernel, NCO and
-rotator, filter, tracker with the covariance SRAM, and the output unit at
-the east end.*
+*GDS of run 7, drawn by `flow/gds_image.py`: the four history SRAMs at the
+west end and the covariance SRAM of the tracker at the east, on the south
+edge. `doc/layout_placed.png` shows the units of run 5's placement.*
 
 **Status: not signed off.** The RTL is frozen, the bench passes, and the
-flow runs through placement in CI. A first clock tree, route and GDS (run
-6) were built from the placed database of run 3, and one whole `signoff`
-run judged that layout: SIGNOFF FAIL, with DRC, LVS, routing, the grid and
-IR drop clean, setup met, and five timing, port and register-matching
-items open. Every known miss stands in `signoff/pending`. Run 7 takes the
-frozen RTL through the clock tree and global route with the fixes for run
-6's misses (`runs/007_frozen_route.rst`); its routed figures are not in
-yet.
+flow runs through placement in CI. Run 7 took the frozen RTL from an empty
+build folder through the clock tree, routing and the GDS, and one whole
+`signoff` run judged it: SIGNOFF FAIL, with 24 checks passing (DRC, LVS,
+routing, grid, power, IR drop, equivalence, register matching, port
+buffers, port-register skew, setup) and four misses, all in
+`signoff/pending`: hold at FF by 2.6 ps on one SRAM input, clock slew at
+TT on 9 pins, data slew at SS on 3 pins, and the mutant score. The ECO
+stage that is to close them runs after detailed routing; it has not yet
+completed a run.
 
 ## Targets and results
 
-The placed figures come from run 5, the CI run of commit 10c1818 (the
-frozen RTL in its fixed outline), with ideal clocks and placement
-parasitics. The routed figures come from the whole `signoff` run on run 6,
-the placed database of run 3 (commit 99a9b44) routed with the back-end
-stages of commit b1ceedd; the frozen RTL has not been routed yet. Function
-figures come from `signoff run --only lock,design,bench,coverage,mutants`
-on the frozen RTL.
+The routed figures come from the whole `signoff` run on run 7 (the frozen
+RTL with the stages of commit 4145089, routed without the ECO stage); the
+placed figures from run 5, the CI run of commit 10c1818, with ideal clocks
+and placement parasitics. Function figures come from the same `signoff`
+run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock at SS with 5% OCV | 889 ps, setup WNS ≥ 0 | +2.2 ps routed (run 6); −10.7 ps placed (run 5) | sign-off, slack |
-| Hold at FF | ≥ 0 | −6.3 ps on 1 of 16,085 endpoints (fails) | sign-off, slack |
-| Clock slew at TT | ≤ 60 ps | 82.3 ps on 8 of 7,808 pins (fails) | sign-off, clocks |
-| Port register skew | ≤ 44.45 ps | 45.8 ps on one register (fails) | sign-off, clocks |
+| Clock at SS with 5% OCV | 889 ps, setup WNS ≥ 0 | +5.3 ps routed (run 7); −10.7 ps placed (run 5) | sign-off, slack |
+| Hold at FF | ≥ 0 | −2.6 ps on 1 of 16,386 endpoints (fails) | run 7, sign-off, slack |
+| Clock slew at TT | ≤ 60 ps | 76.2 ps on 9 of 7,958 pins (fails) | run 7, sign-off, clocks |
+| Port register skew | ≤ 44.45 ps | 27.9 ps | run 7, sign-off, clocks |
 | Throughput per antenna | ≥ 245.76 MSPS | 281.21 MSPS | bench `workload` |
 | History read to output | ≤ 20 cycles | 13 (antenna 0), 11 (antenna 1) | bench |
 | Receive input to output | ≤ 4 cycles | 2 | bench |
 | Covariance recursion | ≤ 192 cycles | 112 (three taps) | bench, status word 2 |
-| SLVT share | ≤ 32% of cells | 1.2% | run 5, `make check-slvt` |
-| Stage balance | ≤ 133 ps spread | 190.4 ps (fails) | run 5, `make check-balance` |
-| Register fanout | ≤ 24 loads | 4 registers at 36 (fails) | run 5, `make check-fanout` |
-| Static IR drop | ≤ 2% per rail | 1.52% at 74.0 mW | sign-off, ir |
+| SLVT share | ≤ 32% of cells | 2.7% of 75,289 cells | run 7 routed, `check_slvt.py` |
+| Stage balance | ≤ 133 ps spread | 160.6 ps routed (fails) | run 7, `check_balance.py` |
+| Register fanout | ≤ 24 loads | 4 registers at 36 (fails) | run 7, `check_fanout.py` |
+| Static IR drop | ≤ 2% per rail | 1.73% at 73.7 mW | run 7, sign-off, ir |
 | Outline | 5:1, 53% start | 336.150 × 67.230 µm (22,599 µm²), 52.7% start, 54% placed | run 5 |
 | Size | about 50,000 placed cells | 66,013 logic cells at three taps | run 5 |
-| Scan shift, 8 chains | every chain flushes | 7,958 flops on 8 chains (721 to 1,158), all pass | run 7 placed, `make check-scan` |
+| Scan shift, 8 chains | every chain flushes | 7,958 flops on 8 chains (721 to 1,158), all pass | run 7 routed, `scan_shift.py` |
 | Control outputs after reset | never unknown | out_valid and out_rdbk known from t_a + 3 on | synthesized netlist, `make check-reset` |
 | Line and branch coverage | ≥ 90% | 99.85% lines, 99.0% branches | sign-off, coverage |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 (open), 16 of 20 | sign-off, mutants |
-| Routing, DRC, LVS | clean | 0 overflow, 0 router violations, LVS clean, DRC clean on the 48 of 238 windows that it samples | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (rtl, slack, clocks, electrical; mutants open) | run 6 |
+| Routing, DRC, LVS | clean | 0 overflow, 0 router violations, LVS clean, DRC clean on the 48 of 238 windows that it samples | run 7, sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (clocks, electrical; slack and mutants open) | run 7 |
 
 The history delay reaches 255 samples only at frame delays of 0 and 1
 (specification, section 6), and with both kernels of an antenna active the
