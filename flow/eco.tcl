@@ -92,7 +92,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -hold -hold_margin 15 -max_utilization 75
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -max_utilization 75
+# Buffer removal is left out, because its slew estimate crashed the setup
+# repair on run 7 (segmentation fault in stitchTrees).
+repair_timing -setup -repair_tns 100 -max_utilization 75 -skip_buffer_removal
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
