@@ -120,8 +120,16 @@ registers at 36 loads) and the stage balance is 160.6 ps against 133 ps::
 The ECO stage (commit 3ee69f5) was then started on run 7's routed
 database, with threshold-voltage recovery, three clock drivers upsized,
 no port register over 40 ps to move, and 273 hold buffers from its
-15 ps margin; its second route had not ended when this record was
-written. Slew repair on the extracted wires was added to the stage after
+15 ps margin. Its setup repair then crashed::
+
+   0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -0.129 | -690.3 | -0.1 | 1 | u_kernel/u_square_real\/g_product\[0\]...
+   Signal 11 received
+    3# rsz::Resizer::stitchTrees(...)
+    6# rsz::UnbufferMove::doMove(sta::Path const*, float)
+
+The stage now repairs setup without buffer removal (commit 80c72ab); a
+second ECO on run 7 was started with it and had not ended when this
+record was written. Slew repair on the extracted wires was added to the stage after
 this sign-off run and has not been run. ``make signoff`` has not been
 run in one piece from an empty build folder; the stages of run 7 took
 7 minutes to placement, 11 for the tree, 10 for global route and 68 for
