@@ -82,14 +82,11 @@ source flow/port_skew.tcl
 # Repair
 # ---------------------------------------------------------------------------
 
-# Slew is repaired on the extracted wires first, since run 7's routed u_tx
-# nets were over the Liberty limit that global routing had met. The extra
-# hold margin covers the spread between this extraction and the sign-off
-# corners (run 6: 1.6 ps at a port register).
+# The extra hold margin covers the spread between this extraction and the
+# sign-off corners (run 6: 1.6 ps at a port register).
 
 remove_fillers
 unset_case_analysis [get_ports scan_en]
-repair_design
 repair_timing -hold -hold_margin 15 -max_utilization 75
 set_case_analysis 0 [get_ports scan_en]
 # Buffer removal is left out, because its slew estimate crashed the setup

@@ -127,10 +127,18 @@ no port register over 40 ps to move, and 273 hold buffers from its
     3# rsz::Resizer::stitchTrees(...)
     6# rsz::UnbufferMove::doMove(sta::Path const*, float)
 
-The stage now repairs setup without buffer removal (commit 80c72ab); a
-second ECO on run 7 was started with it and had not ended when this
-record was written. Slew repair on the extracted wires was added to the stage after
-this sign-off run and has not been run. ``make signoff`` has not been
+The stage now repairs setup without buffer removal (commit 80c72ab). A
+second ECO on run 7 also repaired slew first, and repair_design stopped on
+the open incremental global route that the resizer's swaps need::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'load_slew1106/Y' and net 'net1106' at grid (328035, 23085): found route
+   to 1 pins, expected 13
+
+Slew repair was taken out of the stage again, so the u_tx slew miss at SS
+stays open, and no ECO run has yet reached its second route.
+
+``make signoff`` has not been
 run in one piece from an empty build folder; the stages of run 7 took
 7 minutes to placement, 11 for the tree, 10 for global route and 68 for
 detailed route on 8 threads.
