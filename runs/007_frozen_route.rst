@@ -136,7 +136,21 @@ the open incremental global route that the resizer's swaps need::
    to 1 pins, expected 13
 
 Slew repair was taken out of the stage again, so the u_tx slew miss at SS
-stays open, and no ECO run has yet reached its second route.
+stays open. A third ECO on run 7 with the stage of commit 18bba50 ran
+through every repair and the second global route, and was stopped before
+detailed routing for lack of time. On the extracted wires with the new
+cells unextracted, it read::
+
+   [INFO RSZ-0141] Resized 2999 instances.        (threshold-voltage recovery)
+   clock drivers upsized: 3
+   port skew before: worst +22.4 ps, 0 of 246 port registers over 40 ps
+   [INFO RSZ-0032] Inserted 273 hold buffers.
+   worst slack max 0.5
+   worst slack min 15.0
+   Total          2910357        672761           23.12%             0 /  0 /  0
+
+No ECO run has yet reached its detailed route, so the ECO stage's effect
+on the sign-off misses and on the stage balance is not known.
 
 ``make signoff`` has not been
 run in one piece from an empty build folder; the stages of run 7 took
