@@ -2,9 +2,11 @@
 # Makefile : pimc flow, project checks and sign-off
 # ===========================================================================
 
-BUILD    := build/pimc
+BUILD    ?= build/pimc
+THREADS  ?= 8
+export BUILD THREADS
 LOGS     := $(BUILD)/logs
-OPENROAD := openroad -exit -no_init -threads 8
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
 ODB_PY   := openroad -python -no_init -exit
 CPUS     ?= 0-7
 PINNED   := taskset -c $(CPUS)

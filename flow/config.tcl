@@ -3,9 +3,9 @@
 # ===========================================================================
 
 set design   pimc
-set build    build/pimc
+set build    [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/pimc"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
-set threads  8
+set threads  [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # ---------------------------------------------------------------------------
 # Libraries

@@ -51,12 +51,45 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 # A gate in front of a deep branch is clocked early by the depth of that
 # branch, which its enable path loses: the tracker gate has over 2,000
-# registers behind it. Each gate with more than a cluster of registers is
-# therefore cloned, one clone for each cluster, so that every gate sits
-# among its own registers near the leaves.
+# registers behind it. Each gate with more registers than a cluster, or
+# with registers spread wider than one, is therefore cloned, one clone for
+# each cluster, so that every gate sits among its own registers.
 
 set cluster_size 32
+set cluster_span 30000
 set gate_master  [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
+
+# Halves at the median while a group has too many registers, and at the
+# widest gap while it spans too far. Clusters made by count alone put three
+# registers 80 um from the rest of a clone's group on run 7, and their
+# clock edge then broke the slew limit.
+proc split_sinks {sinks size span} {
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $size && max($width, $height) <= $span} {
+        return [list $sinks]
+    }
+
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    if {[llength $sinks] > $size} {
+        set cut [expr {[llength $sinks] / 2}]
+    } else {
+        set cut 1
+        set widest 0
+        for {set index 1} {$index < [llength $sinks]} {incr index} {
+            set gap [expr {[lindex $sinks $index $axis] - [lindex $sinks [expr {$index - 1}] $axis]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $index
+            }
+        }
+    }
+    concat [split_sinks [lrange $sinks 0 [expr {$cut - 1}]] $size $span] \
+           [split_sinks [lrange $sinks $cut end] $size $span]
+}
 
 foreach gate [$block getInsts] {
     if {[$gate getMaster] ne $gate_master} continue
@@ -67,32 +100,9 @@ foreach gate [$block getInsts] {
             lappend sinks [concat [[$sink getInst] getLocation] [list $sink]]
         }
     }
-    set groups [expr {([llength $sinks] + $cluster_size - 1) / $cluster_size}]
-    if {$groups < 2} continue
-
-    # Columns along x, then rows within each column, for clusters that are
-    # about square over the spread of the registers
-    set xs [lmap sink $sinks {lindex $sink 0}]
-    set ys [lmap sink $sinks {lindex $sink 1}]
-    set width  [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
-    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-    set columns [expr {max(1, min($groups, round(sqrt($groups * double($width) / $height))))}]
-    set rows [expr {($groups + $columns - 1) / $columns}]
-
-    set clusters {}
-    set sinks [lsort -integer -index 0 $sinks]
-    set column_size [expr {([llength $sinks] + $columns - 1) / $columns}]
-    for {set column 0} {$column < $columns} {incr column} {
-        set slab [lsort -integer -index 1 \
-            [lrange $sinks [expr {$column * $column_size}] [expr {($column + 1) * $column_size - 1}]]]
-        set row_size [expr {([llength $slab] + $rows - 1) / $rows}]
-        for {set row 0} {$row < $rows} {incr row} {
-            set members [lrange $slab [expr {$row * $row_size}] [expr {($row + 1) * $row_size - 1}]]
-            if {[llength $members]} {
-                lappend clusters $members
-            }
-        }
-    }
+    if {[llength $sinks] == 0} continue
+    set clusters [split_sinks $sinks $cluster_size $cluster_span]
+    if {[llength $clusters] < 2} continue
 
     set group 0
     foreach members $clusters {
@@ -194,6 +204,17 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ---------------------------------------------------------------------------
+# Clock edges
+# ---------------------------------------------------------------------------
+# 55 ps at SS leaves the routed edge under the 60 ps limit at TT.
+
+source flow/clock_slew.tcl
+repair_clock_slew 55
+estimate_parasitics -placement
+repair_clock_slew 55
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 # scan_en is constant in func, so placement left its net unbuffered, and
@@ -203,7 +224,7 @@ report_worst_slack -min -digits 1
 # has the 10 ns shift period.
 
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -repair_tns 100 -max_utilization 72

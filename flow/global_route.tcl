@@ -42,8 +42,9 @@ report_worst_slack -min -digits 1
 # As after the tree, setup is repaired with scan_en at 0 and hold with it
 # free, so the scan hops keep their hold repair.
 
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -max_utilization 72
+sram_hold_margin 15
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_utilization 72
 set_case_analysis 0 [get_ports scan_en]

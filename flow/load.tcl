@@ -42,3 +42,19 @@ proc load_stage {odb} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_dont_use $dont_use
 }
+
+# Repair reads the hold check at the SRAM inputs with an extra margin, set
+# as uncertainty on their clock pins over the clock's own 8 ps. The spread
+# from the route estimate to extraction was 12.6 ps at wd_in[31] of
+# u_sram_b0 on run 7.
+proc sram_hold_margin {extra} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend pins [get_pins [string map {\\ {}} [$inst getName]]/clk]
+        }
+    }
+    set_clock_uncertainty -hold [expr {8 + $extra}] $pins
+    puts "hold margin at [llength $pins] SRAM clock pins: $extra ps over the clock's"
+}
+

@@ -10,7 +10,10 @@ load_stage $build/4_2_stitched.odb
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+
+# Slew and capacitance are repaired with margins, because nets that routed
+# longer than their estimate broke the SS slew limit in u_tx on run 7.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -max_utilization 70
 
 # ---------------------------------------------------------------------------

@@ -59,3 +59,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_antenna_msps"
 min = 245.76
+
+# Outline set at RTL freeze: a 5:1 strip, 336.150 x 67.230 um, from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22600
