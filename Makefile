@@ -142,7 +142,7 @@ $(BUILD)/layout_placed.png: $(BUILD)/4_place.odb flow/boxes.tcl flow/image.py
 	$(call run,$(PYTHON_EXE) flow/image.py $(BUILD)/4_place.boxes $@,image)
 
 $(BUILD)/layout_routed.png: $(BUILD)/6_final.gds flow/gds_image.py
-	$(call run,$(PYTHON_EXE) flow/gds_image.py $< $@,image_routed)
+	$(call run,$(PYTHON_EXE) flow/gds_image.py $< $(BUILD)/6_final.def $@,image_routed)
 
 image: $(BUILD)/layout_placed.png $(BUILD)/layout_routed.png
 
@@ -152,7 +152,7 @@ image: $(BUILD)/layout_placed.png $(BUILD)/layout_routed.png
 # The later stages are pinned to their own cores, so that a long route
 # keeps a steady speed beside other jobs.
 
-$(BUILD)/cts.sum: $(BUILD)/4_place.odb flow/cts.tcl flow/reports.tcl $(LOADER) FORCE
+$(BUILD)/cts.sum: $(BUILD)/4_place.odb flow/cts.tcl flow/clock_slew.tcl flow/reports.tcl $(LOADER) FORCE
 	$(stamp)
 
 $(BUILD)/5_cts.odb: $(BUILD)/cts.sum
@@ -184,7 +184,7 @@ route: $(BUILD)/6_2_route.odb
 # Hold, port-register skew and setup are repaired on extracted parasitics,
 # and the changed nets are routed again.
 
-$(BUILD)/eco.sum: $(BUILD)/6_2_route.odb flow/eco.tcl flow/port_skew.tcl $(LOADER) FORCE
+$(BUILD)/eco.sum: $(BUILD)/6_2_route.odb flow/eco.tcl flow/port_skew.tcl flow/clock_slew.tcl $(LOADER) FORCE
 	$(stamp)
 
 $(BUILD)/6_3_eco.odb: $(BUILD)/eco.sum
@@ -284,16 +284,29 @@ signoff-function:
 signoff-early: $(BUILD)/4_place.odb
 	signoff run signoff/pimc.toml --early $<
 
-# The whole sign-off of the routed block, then the project's own checks.
+# The whole sign-off of the routed block, recorded, then the project's own
+# checks. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_ARGS takes --release for a release run.
+
+SIGNOFF_ARGS ?=
+SIGNOFF_STEPS := \
+	"signoff run signoff/pimc.toml --record -j 8 $(SIGNOFF_ARGS)" \
+	"$(ODB_PY) scripts/check_fanout.py $(BUILD)/1_synth.odb" \
+	"$(ODB_PY) scripts/check_fanout.py $(BUILD)/6_final.odb" \
+	"$(ODB_PY) scripts/check_balance.py $(BUILD)/6_final.odb $(BUILD)/6_final.spef" \
+	"$(ODB_PY) scripts/check_slvt.py $(BUILD)/6_final.odb" \
+	"$(ODB_PY) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb" \
+	"$(ODB_PY) scripts/scan_shift.py $(BUILD)/6_final.odb --work $(BUILD)/scan_final" \
+	"python3 scripts/reset_x.py $(BUILD)/1_synth.v $(BUILD)/reset_x"
+
 signoff: $(BUILD)/6_final.gds
-	signoff run signoff/pimc.toml
-	$(ODB_PY) scripts/check_fanout.py $(BUILD)/1_synth.odb
-	$(ODB_PY) scripts/check_fanout.py $(BUILD)/6_final.odb
-	$(ODB_PY) scripts/check_balance.py $(BUILD)/6_final.odb $(BUILD)/6_final.spef
-	$(ODB_PY) scripts/check_slvt.py $(BUILD)/6_final.odb
-	$(ODB_PY) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb
-	$(ODB_PY) scripts/scan_shift.py $(BUILD)/6_final.odb --work $(BUILD)/scan_final
-	python3 scripts/reset_x.py $(BUILD)/1_synth.v $(BUILD)/reset_x
+	@failed=0; start=$$(date +%s); \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    $$step || { failed=$$((failed + 1)); echo "=== failed: $$step"; }; \
+	done; \
+	echo "sign-off and project checks took $$(( $$(date +%s) - start )) s, $$failed failed"; \
+	test $$failed -eq 0
 
 # ---------------------------------------------------------------------------
 # Continuous integration

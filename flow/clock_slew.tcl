@@ -15,6 +15,18 @@ proc clock_sink_slew {net} {
     return $worst
 }
 
+# A leaf net clocks registers or SRAMs, whose clock pins are the ones held
+# to the slew limit
+proc is_leaf_net {net} {
+    foreach iterm [$net getITerms] {
+        set sink [[$iterm getInst] getMaster]
+        if {[$sink isBlock] || [regexp {^(SDF|DFF)} [$sink getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # A clock gate with a slow edge at its registers gets a leaf buffer behind
 # it, and a leaf buffer the next stronger size. Trunk nets are left alone,
 # because the placement estimate reads their long wires about 30 ps slower
@@ -34,15 +46,7 @@ proc repair_clock_slew {limit} {
         set net    [lindex $entry 0]
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            set sink [[$iterm getInst] getMaster]
-            if {[$sink isBlock] || [regexp {^(SDF|DFF)} [$sink getName]]} {
-                set leaf 1
-                break
-            }
-        }
-        if {!$leaf} continue
+        if {![is_leaf_net $net]} continue
         set worst [clock_sink_slew $net]
         if {$worst <= $limit} continue
 

@@ -25,6 +25,36 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # ---------------------------------------------------------------------------
+# Layout before the changes
+# ---------------------------------------------------------------------------
+# A cell keeps its wires when it stays where it was with the same layout. A
+# threshold-voltage swap keeps the layout, so the flavour is left out of the
+# key. Each net's pins are kept to find the nets whose connections change.
+
+proc layout_key {inst} {
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} cell
+    return [list $cell {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+
+array set before_cells {}
+foreach inst [$block getInsts] {
+    set before_cells([$inst getName]) [layout_key $inst]
+}
+array set before_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        set before_nets([$net getName]) [net_pins $net]
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Power recovery
 # ---------------------------------------------------------------------------
 # The carry-save stages kept over 180 ps of slack after placement while the
@@ -40,37 +70,11 @@ repair_timing -recover_power 100 -match_cell_footprint -setup_margin 20
 report_worst_slack -max -digits 1
 
 # ---------------------------------------------------------------------------
-# Clock drivers
+# Clock edges
 # ---------------------------------------------------------------------------
-# A tree net whose slowest sink edge is over 85 ps at SS gets the next
-# stronger buffer. On run 6 one such net fed ten leaf buffers with a 137 ps
-# edge, and the port registers behind it were clocked 40 ps after the mean.
 
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set upsized 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    set size [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
-    if {$size < 0 || $size == [llength $clock_buffers] - 1} continue
-
-    set worst 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set pin [get_pins -quiet [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-        if {$pin eq ""} continue
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst <= 85} continue
-
-    set stronger [lindex $clock_buffers [expr {$size + 1}]]
-    $inst swapMaster [[ord::get_db] findMaster $stronger]
-    puts [format "%s: %.1f ps at its sinks, %s" [$inst getName] $worst $stronger]
-    incr upsized
-}
-puts "clock drivers upsized: $upsized"
+source flow/clock_slew.tcl
+repair_clock_slew 55
 
 # ---------------------------------------------------------------------------
 # Port registers
@@ -82,12 +86,13 @@ source flow/port_skew.tcl
 # Repair
 # ---------------------------------------------------------------------------
 
-# The extra hold margin covers the spread between this extraction and the
-# sign-off corners (run 6: 1.6 ps at a port register).
+# The hold margin covers the 4 to 6 ps that flat timing at the top reads
+# worse than the block alone, and the spread between this extraction and
+# sign-off's (1.6 ps at a port register on run 6).
 
 remove_fillers
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 15 -max_utilization 75
+repair_timing -hold -hold_margin 10 -max_utilization 75
 set_case_analysis 0 [get_ports scan_en]
 # Buffer removal is left out, because its slew estimate crashed the setup
 # repair on run 7 (segmentation fault in stitchTrees).
@@ -95,36 +100,64 @@ repair_timing -setup -repair_tns 100 -max_utilization 75 -skip_buffer_removal
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# ---------------------------------------------------------------------------
+# Legalization
+# ---------------------------------------------------------------------------
+# Cells that kept their layout are locked, so that only new and resized
+# cells move. On the run 6 trial every cell was free, legalization moved
+# 3,510 of them, and detailed routing then stopped on a connectivity break
+# in a net that had kept its old wire (out_data[35]).
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before_cells($name)] && $before_cells($name) eq [layout_key $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
-# Route again
+# Changed nets
 # ---------------------------------------------------------------------------
-# The incremental global route left pins of untouched nets without guides,
-# and detailed routing then stopped on them (a trial on run 6). Every signal
-# wire is therefore removed and the block is routed again from the start,
-# which costs one detailed route.
+# A net is routed again when its pins changed or one of its cells moved or
+# changed layout. The incremental global route already removes the wires
+# of the nets that the resizer touched, and the rest are removed here.
+# Every other wire stays as it was.
 
-catch {global_route -end_incremental}
+global_route -end_incremental
+
+set changed_nets 0
+set removed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    set name [$net getName]
+    set changed [expr {![info exists before_nets($name)] || $before_nets($name) ne [net_pins $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set cell [$inst getName]
+            if {![info exists before_cells($cell)] || $before_cells($cell) ne [layout_key $inst]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed} {
+        incr changed_nets
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
     }
 }
-
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.20
-pin_access
-global_route -congestion_iterations 100 \
-    -congestion_report_file $build/reports/6_3_congestion.rpt \
-    -verbose
-repair_antennas -iterations 5
-check_antennas
+puts "nets routed again: $changed_nets, of which $removed kept a wire after the global route"
 
 # ---------------------------------------------------------------------------
 # Fill and route
@@ -147,3 +180,52 @@ detailed_route \
 
 check_antennas
 write_db $build/6_3_eco.odb
+
+# ---------------------------------------------------------------------------
+# Timing of the result
+# ---------------------------------------------------------------------------
+# The stage is judged on its own wires, extracted again, at both corners.
+# Any setup, hold, slew or capacitance violation fails it, after the
+# database is written for inspection, and so does a clock edge at the
+# registers over 68 ps at SS, which is the 60 ps limit at TT scaled by the ratio of the two on
+# run 7 (76.2 ps at TT for 87 ps at SS).
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_3_eco.spef
+dict for {corner name} $corners {
+    read_spef -corner $corner $build/6_3_eco.spef
+}
+
+set folder $build/reports
+report_checks -path_delay max -group_path_count 10 -digits 1 > $folder/6_3_eco_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $folder/6_3_eco_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $folder/6_3_eco_electrical.rpt
+
+set failures {}
+foreach corner [dict keys $corners] {
+    set setup [worst_slack -max -corner $corner]
+    set hold  [worst_slack -min -corner $corner]
+    puts [format "%-5s setup %7.1f ps  hold %7.1f ps" $corner $setup $hold]
+    if {$setup < 0} { lappend failures "setup at $corner" }
+    if {$hold < 0}  { lappend failures "hold at $corner" }
+}
+
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations  [sta::max_capacitance_violation_count]
+puts "slew violations: $slew_violations, capacitance violations: $cap_violations"
+if {$slew_violations} { lappend failures "$slew_violations slew" }
+if {$cap_violations}  { lappend failures "$cap_violations capacitance" }
+
+set slow_edges 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [is_leaf_net $net] && [clock_sink_slew $net] > 68} {
+        puts [format "clock edge %.1f ps on %s" [clock_sink_slew $net] [$net getName]]
+        incr slow_edges
+    }
+}
+if {$slow_edges} { lappend failures "$slow_edges slow clock nets" }
+
+if {[llength $failures]} {
+    error "ECO result fails: [join $failures {, }]"
+}
+puts "ECO result: no violation"
