@@ -21,7 +21,7 @@ LOADER   := flow/config.tcl flow/load.tcl constraints/func.sdc
 LIBRARY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: all synth floorplan pdn global place cts route eco final gds image checks ci signoff FORCE \
-        check-floorplan check-fanout check-balance check-slvt check-scan check-reset eco views \
+        check-floorplan check-fanout check-balance check-slvt check-scan check-reset eco views pins \
         signoff-function signoff-early flow-check-global flow-check-place
 all: gds views image
 
@@ -231,7 +231,19 @@ $(BUILD)/views/pimc_SS.lib: $(BUILD)/views.sum
 $(BUILD)/views/pimc_FF.lib: $(BUILD)/views.sum
 	$(call run,env VIEW_CORNER=fast $(PINNED) $(OPENROAD) flow/views.tcl,views_FF)
 
+# Every view is read back in a fresh session by the tool that will use it,
+# the abstract with the technology LEF alone, so that a view that can't be
+# read fails the target.
 views: $(BUILD)/views/pimc.lef $(BUILD)/views/pimc_SS.lib $(BUILD)/views/pimc_FF.lib
+	$(call run,env VIEW_CHECK=abstract $(OPENROAD) flow/views_check.tcl,views_check_abstract)
+	@tail -1 $(LOGS)/views_check_abstract.log
+	$(call run,env VIEW_CHECK=func $(PINNED) $(OPENROAD) flow/views_check.tcl,views_check_func)
+	@tail -1 $(LOGS)/views_check_func.log
+	$(call run,env VIEW_CHECK=shift $(OPENROAD) flow/views_check.tcl,views_check_shift)
+	@tail -1 $(LOGS)/views_check_shift.log
+
+pins: $(BUILD)/6_final.odb scripts/pin_table.py
+	$(ODB_PY) scripts/pin_table.py $< doc/pins.rst "$(RUN)"
 
 # ---------------------------------------------------------------------------
 # Flow checks

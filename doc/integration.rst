@@ -23,64 +23,169 @@ The block has one clock (``clk``, 1.125 GHz) and one synchronous reset
 (``rst_n``). Its ports, words, registers and cycle timing are given in
 the interface document, and its internals in the specification.
 
+Figures measured on a layout carry the run they come from. They are
+taken from run 7, the routed database that the last whole sign-off
+judged, and are replaced by those of the released database when it is
+signed off.
+
 2 Views
 =======
 
+2.1 Hand-off views
+------------------
+
 ``make views`` builds the hand-off views below from the final database
 into ``build/pimc/views/``, and ``make`` builds them with the GDS. None
-of them is kept in the repository.
+of them is kept in the repository. The table gives how each one is made.
 
 .. table:: Hand-off views
 
-   ================ ===================== =====================================================
-   View             File                  Content
-   ================ ===================== =====================================================
-   GDS              ``6_final.gds``       Layout of the routed macro (in ``build/pimc/``)
-   LEF              ``pimc.lef``          Abstract with size, pins, M9 supply pins, obstructions
-   Liberty, SS      ``pimc_SS.lib``       Timing model at SS, 0.63 V, 100 °C, for setup and hold
-   Liberty, FF      ``pimc_FF.lib``       Timing model at FF, for hold
-   Netlist          ``pimc.v``            Verilog netlist of the routed macro, scan stitched
-   SPEF             ``pimc.spef``         Extracted parasitics (one rule set serves every corner)
-   SDC, ``func``    ``pimc.sdc``          ``clk`` at 889 ps, ``scan_en`` held at 0, port budgets
-   ================ ===================== =====================================================
+   ============== ========================= ======================================================
+   View           File                      Made by
+   ============== ========================= ======================================================
+   GDS            ``6_final.gds``           ``flow/gds.py``, which streams the final DEF with the
+                                            kit's cell and SRAM layouts (in ``build/pimc/``)
+   LEF            ``pimc.lef``              ``write_abstract_lef -bloat_occupied_layers`` on the
+                                            final database: size, pins, M9 supply pins, obstructions
+   Liberty, SS    ``pimc_SS.lib``           ``write_timing_model`` at SS, 0.63 V, 100 °C, for setup
+                                            and hold
+   Liberty, FF    ``pimc_FF.lib``           ``write_timing_model`` at FF, for hold
+   Netlist        ``pimc.v``                ``write_verilog`` of the routed macro without fillers,
+                                            decaps and taps, scan stitched
+   SPEF           ``pimc.spef``             OpenRCX extraction with the kit's rule file in the final
+                                            stage. One rule set serves every corner
+   SDC, ``func``  ``pimc.sdc``              ``write_sdc`` of ``constraints/func.sdc`` as loaded on
+                                            the final database
+   SDC, ``shift`` ``constraints/shift.sdc`` The committed file (``clk`` at 10 ns, ``scan_en`` at 1)
+   ============== ========================= ======================================================
 
-Each timing model is written in a session with its own corner alone and
-without the input driving cells, so that its clock-to-output and clock
-tree delays are those of that corner and hold nothing of the driver. The
-models carry neither the 5% on-chip variation nor the clock uncertainty,
-which the top level applies. The SDC is written by the flow, with every
-port delay resolved to its reference register, so it needs none of the
-procedures that the committed constraints source. Mode ``shift`` is
-given only by ``constraints/shift.sdc`` (``clk`` at 10 ns, ``scan_en``
-held at 1). The Liberty models list VDD and VSS as plain input pins.
+Each timing model is written in a session with its own corner alone,
+from the kit's Liberty of that corner, the SRAMs' typical Liberty, the
+final SPEF and the ``func`` constraints without the input driving cells.
+Its clock-to-output and clock tree delays are those of that corner and
+hold nothing of the driver. The models carry neither the 5% on-chip
+variation nor the clock uncertainty, which the top level applies. They
+are written in mode ``func``, where ``scan_en`` is held at 0, so
+``scan_en`` has no arcs in them. The Liberty models list VDD and VSS as
+plain input pins.
 
-3 Pins
+The ``func`` SDC gives every port delay its resolved reference register,
+so it needs none of the procedures that the committed constraints source.
+Mode ``shift`` is given only by ``constraints/shift.sdc``, which still
+sources a procedure file shipped with the sign-off command.
+
+2.2 Read-back
+-------------
+
+``make views`` reads every view back in fresh tool sessions
+(``flow/views_check.tcl``) and fails if one cannot be read or lacks its
+content. The checks are listed below.
+
+.. table:: Read-back checks
+
+   ============== ================================================================
+   View           Check
+   ============== ================================================================
+   LEF            Read with the kit's technology LEF alone. Size equal to the
+                  layout's die, class BLOCK, one pin for every netlist port with
+                  its direction, signal pins below M8, VDD and VSS on M9 only
+   Liberty        Read by OpenSTA. Every netlist port present, setup and hold
+                  arcs against ``clk`` at every input, a clock-to-output arc at
+                  every output, ``clk`` a clock pin with capacitance and minimum
+                  and maximum clock tree paths. The FF clock tree must be faster
+                  than the SS one
+   Netlist        Read and linked by OpenROAD with the kit's LEF and Liberty,
+                  every port present, five SRAMs
+   SPEF           Read with the netlist. Every driver with loads has
+                  parasitics, and none is partial
+   SDC            Each mode's file read on the netlist without an unmatched
+                  object, ``clk`` at its period, no input or output without a
+                  delay, no unconstrained endpoint, and timing runs through it
+   ============== ================================================================
+
+On run 7 every check passed. The netlist holds 75,301 instances, and the
+1,241 drivers without parasitics drive no load (dummy clock-tree loads
+and unused outputs). Timed at SS through the views, mode ``func`` has a
+worst setup slack of 5.3 ps and hold slack of 18.4 ps, the sign-off's
+figures.
+
+2.3 Figures from the typical SRAM models
+----------------------------------------
+
+The SRAMs have one typical Liberty view, which the flow and the sign-off
+use at every corner with a 10% derate on their arcs. The figures below
+rest on that view and are estimates, marked as such where they appear.
+
+.. table:: Estimates
+
+   ============================================ ======= ===================================
+   Figure                                       Section Reason
+   ============================================ ======= ===================================
+   SRAM power and the block's total power       9.2     Typical SRAM power, plus the fixed
+                                                        figures for IR analysis
+   Static IR drop and its share of the limit    9.3     Computed from that power
+   Slack of paths through the SRAMs at SS and   none    SRAM arcs are typical at SS and FF
+   FF (hold at the SRAM inputs in particular)
+   ============================================ ======= ===================================
+
+The port arcs of the timing models pass through no SRAM, because every
+port is registered at its pin. They rest on the SRAM models only through
+the SRAM clock pins' load on the clock tree.
+
+3 Outline, layers and blockages
+===============================
+
+The outline is a 5:1 strip with its long edges north and south, fixed at
+RTL freeze: the die is 336.150 µm by 67.230 µm (22,599 µm²), and the core
+inside a 2.16 µm margin is 331.830 µm by 62.910 µm. The block's signals
+use M1 to M7, and M8 and M9 carry the supply grid.
+
+The abstract blocks every occupied layer over the whole outline, as the
+table shows. Nothing of the chip can be routed over the block, and the
+chip connects to it only at its pins.
+
+.. table:: Obstructions of the LEF (run 7)
+
+   ============================== ============================ ==========================
+   Layers                         Extent                       Content in the layout
+   ============================== ============================ ==========================
+   M1 to M7                       Whole outline                Signal routes, SRAM pins
+   M8                             Whole outline                Supply straps
+   M9                             Whole outline, supply pins   Supply straps, which are
+                                  included                     the VDD and VSS pins
+   Threshold-voltage implants     Whole outline                Standard cells
+   ============================== ============================ ==========================
+
+The chip's supply grid therefore cannot run M8 straps across the block,
+and its M9 straps must land on the block's M9 pin straps (section 9.1).
+
+4 Pins
 ======
 
-3.1 Pin order
+4.1 Pin order
 -------------
 
 Pins are placed by edge from the data flow. Transmit bits enter along the
 whole north edge in the west-to-east order of the history SRAMs that they
 feed, which keeps the buses from crossing. The receive and output bits
-share region G at the east end of the south edge, where the output logic
-sits.
+share the east end of the south edge, where the output logic sits. The
+order is given below.
 
 .. table:: Pin order by edge
 
    =================== ====== ===================================================
    Pins                Edge   Position
    =================== ====== ===================================================
-   tx_data[127:0]      North  Whole edge, bit 0 at the west end, rising to the east
    tx_valid, tx_cfg    North  West end
-   rx_data[63:0]       South  Region G, at the east end
-   rx_valid            South  Region G
-   out_data[63:0]      South  Region G, ``out_data[k]`` beside ``rx_data[k]``
-   out_valid, out_rdbk South  Region G
+   tx_data[127:0]      North  Whole edge, bit 0 at the west end, rising to the east
+   rx_data[63:0]       South  East end, interleaved with ``out_data``
+   out_data[63:0]      South  East end, ``out_data[k]`` east of ``rx_data[k]``
+   rx_valid            South  East of the buses
+   out_valid, out_rdbk South  East end
    clk                 South  Center of the edge
-   rst_n, scan_en      West
-   scan_in[7:0]        West
-   scan_out[7:0]       East
+   scan_in[7:0]        West   Bit 0 at the south end
+   scan_en, rst_n      West   North of ``scan_in``
+   scan_out[7:0]       East   Bit 0 at the south end
    =================== ====== ===================================================
 
 The south neighbors see ``rx_data[k]`` and ``out_data[k]`` side by side,
@@ -89,16 +194,27 @@ placed facing them. The north pins follow the transmit sample word, so
 the DFE's antenna 0 band A lane is at the west end and antenna 1 band B
 at the east end.
 
-3.2 Coordinates
+4.2 Coordinates
 ---------------
 
-The outline is a 5:1 strip with its long edges north and south, fixed at
-RTL freeze: the die is 336.150 µm by 67.230 µm (22,599 µm²). The plan's
-region G (x = 265 µm to 296 µm of a 296 µm core) scales to the east end
-of the 331.830 µm core. The final pin coordinates come with the first
-signed-off release, in its LEF.
+Every pin's layer and centre coordinates, in order along its edge, are in
+``doc/pins.rst``, which ``scripts/pin_table.py`` writes from the final
+database. The spans of the groups are summarized below (run 7).
 
-4 Output stream
+.. table:: Pin spans (run 7)
+
+   ============================== ===== ======================== =========
+   Pins                           Layer Span (µm)                Edge
+   ============================== ===== ======================== =========
+   tx_valid, tx_cfg, tx_data      M5    x = 3.420 to 332.700     North
+   rx_data, out_data, rx_valid,   M5    x = 299.388 to 333.852   South
+   out_valid, out_rdbk
+   clk                            M5    x = 168.060              South
+   scan_in, scan_en, rst_n        M4    y = 47.244 to 64.140     West
+   scan_out                       M4    y = 6.108 to 61.116      East
+   ============================== ===== ======================== =========
+
+5 Output stream
 ===============
 
 Corrected samples and readback words share ``out_data`` and
@@ -110,69 +226,220 @@ readback words on as samples. Corrected samples always come first and
 keep their fixed latency, and readback words fill the cycles between
 them.
 
-5 Receive offset and frame delay
+6 Receive offset and frame delay
 ================================
 
 The DFE's transmit strobe and the DDC's receive strobe must come from one
 sample-rate enable, so that receive sample n reaches the block a constant
 number of cycles W after transmit sample n. W is counted in ``clk`` edges
 at the block's pins, from the transmit word of sample n to its receive
-word. The block pairs them when FRAME_DELAY is set to::
+word. The block pairs them when FRAME_DELAY (D) is set to::
 
-    FRAME_DELAY = W − 13
+    D = W − 13,    13 ≤ W ≤ 268
 
-The block supports 13 ≤ W ≤ 268. At the interface the neighbors must keep
-W ≥ 20, so that the block's seven reserve pipeline cycles can be taken
-later without a change at the chip. At W = 20, FRAME_DELAY is 7.
-Transmit samples must be at least 4 cycles apart, and at 245.76 MSPS
-they are 4 or 5 cycles apart.
+The 13 cycles are the pipeline from the frame start to the output port
+register, which is fixed in this release, so the block pairs every W in
+that window. The seven cycles left below the 20-cycle latency bound are
+not taken. A later release that took them would raise the lower end of
+the window by as many cycles.
+
+The history SRAMs hold 256 samples, and the samples accepted during the
+frame delay count against them. The longest history delay that always
+returns the intended sample is 255 − ⌊(W − 13)/4⌋ on antenna 0 and
+255 − ⌊(W − 11)/4⌋ on antenna 1 (interface, section 5.1). Both antennas
+have the whole 255-sample history only at W = 13 or 14, as the table
+shows, and every further 4 cycles of W take one sample off each.
+
+.. table:: Longest history delay by receive offset W
+
+   ======== ======== ========= =========
+   W        D        Antenna 0 Antenna 1
+   ======== ======== ========= =========
+   13, 14   0, 1     255       255
+   15, 16   2, 3     255       254
+   17, 18   4, 5     254       254
+   19, 20   6, 7     254       253
+   21, 22   8, 9     253       253
+   267, 268 254, 255 192       191
+   ======== ======== ========= =========
+
+A chip whose echo paths need delays up to 255 samples must therefore
+bring W to 13 or 14. Transmit samples must be at least 4 cycles apart,
+and at 245.76 MSPS they are 4 or 5 cycles apart.
 
 FRAME_DELAY is written as a configuration packet on the transmit port
 after reset and before the first transmit sample. A later change must be
-made while no sample is in flight, that is after the last sample's frame
-has started and before the next sample arrives. Each instance has its
-own FRAME_DELAY, set from the W at its own pins.
+made only when no sample has been accepted in the last 256 cycles
+(interface, section 4.2). Each instance has its own FRAME_DELAY, set from
+the W at its own pins.
 
-6 Clock and reset
-=================
+7 Clock and port timing
+=======================
 
-``clk`` enters at the center of the south edge. The port delays
-(355 ps on the ``tx_`` and ``rx_`` inputs, 400 ps on the ``out_``
-outputs) are counted from the mean arrival of ``clk`` at the block's
-registers, not from the ``clk`` pin. The chip's clock tree must allow
-for the block's insertion delay from the ``clk`` pin when it balances the
-block against its neighbors. The insertion delay comes with the first
-routed release.
+7.1 Clock
+---------
 
-``rst_n`` is synchronous to ``clk`` and active low. It must be held low
-for at least 16 cycles. If t_r is the first edge at which ``rst_n`` is
-sampled high, the block takes its first transmit and receive words at
-edge t_r + 3. The tracker initializes its covariance memory in the 64
-cycles that follow, which delays the first coefficient update but not
-the corrected samples. The block has one reset and one clock, so there is
-no partial reset to sequence.
+``clk`` enters at the center of the south edge and drives one clock tree
+with its gates. The port delays are counted from the mean arrival of
+``clk`` at the block's registers, not from the ``clk`` pin, so the chip's
+clock tree must deliver ``clk`` to the block's pin ahead of its
+neighbors' registers by about the block's insertion delay. The insertion
+delay and the spread of the 328 port registers around it are given below
+(run 7, sign-off).
 
-7 Power
+.. table:: Insertion delay at the registers (run 7)
+
+   ====== ================== ===========================================
+   Corner Mean arrival (ps)  Latest port register after the mean (ps)
+   ====== ================== ===========================================
+   SS     313.0              26.8
+   TT     231.3              27.2
+   FF     184.9              27.9
+   ====== ================== ===========================================
+
+The port-register limit is 44.45 ps (5% of the period) after the mean.
+The timing models give the clock tree from the ``clk`` pin as minimum and
+maximum paths, listed below with the pin's capacitance (run 7).
+
+.. table:: Clock pin in the timing models (run 7)
+
+   ====== =============== ========================= =========================
+   Model  clk capacitance Minimum tree, rise / fall Maximum tree, rise / fall
+   ====== =============== ========================= =========================
+   SS     8.26 fF         246.2 / 268.3 ps          321.6 / 357.1 ps
+   FF     9.18 fF         151.0 / 155.3 ps          211.0 / 220.5 ps
+   ====== =============== ========================= =========================
+
+7.2 Port budgets
+----------------
+
+Each mode's constraints give the ports the budgets below, with minimum
+delays of 0 ps, a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on
+each output. The time left to the block is the period less the outside
+delay and the 27 ps setup uncertainty, before on-chip variation.
+
+.. table:: Port budgets by mode
+
+   ====== ====== =========================================== ======== =============
+   Mode   Period Ports                                       Outside  Left to block
+   ====== ====== =========================================== ======== =============
+   func   889 ps Inputs ``tx_``, ``rx_``, ``rst_n``,         355 ps   507 ps
+                 ``scan_en``, ``scan_in``
+   func   889 ps Outputs ``out_``, ``scan_out``              400 ps   462 ps
+   shift  10 ns  Every input and output                      4,000 ps 5,973 ps
+   ====== ====== =========================================== ======== =============
+
+Seen from the ``clk`` pin, the timing models give the port constraints
+below over all ports (run 7). A negative setup time means that the data
+may arrive after the ``clk`` edge at the pin. The large hold times follow
+from the insertion delay, and the neighbors must keep their data at the
+pins that long after the block's ``clk`` edge.
+
+.. table:: Port timing of the models at the clk pin (run 7)
+
+   ===== ================== ================ ==============================
+   Model Input setup (ps)   Input hold (ps)  Clock to output at 4 fF (ps)
+   ===== ================== ================ ==============================
+   SS    −172.9 to −33.1    87.1 to 219.6    369.2 to 440.2
+   FF    −117.0 to −10.4    33.4 to 140.2    219.3 to 253.9
+   ===== ================== ================ ==============================
+
+8 Reset
 =======
 
-The block's supply pins are on M9. M8 and M9 carry the chip's supply
-over the block, and the block's signals stay on M1 to M7. The chip's M9
-straps must reach every supply pin in the LEF.
+``rst_n`` is synchronous to ``clk`` and active low. It must be held low
+for at least 16 cycles, and it reaches the registers three edges after
+the pin. If t_a is the first edge at which ``rst_n`` is sampled low and
+t_r the first edge at which it is sampled high again, the ports behave as
+follows.
 
-The specification's static IR-drop limit is 2% per rail. The block's own
-budget is that figure, measured from its M9 pins with 2.5 mW for each
-256x32 SRAM and 3 mW for the 128x64 SRAM. Because the drop of the chip's
-grid up to those pins adds to the block's own, the chip's budget must
-leave room for the block's figure. The block's measured drop and power
-come with the first routed release.
+.. table:: Transfers around reset
 
-8 Scan
-======
+   ============== ==========================================================
+   Edge           Event
+   ============== ==========================================================
+   t_a + 3        ``out_valid`` and ``out_rdbk`` 0. No port takes a word from
+                  here to t_r + 2
+   t_r + 3        First transmit word (sample or packet) and first receive
+                  word taken. Tracker initialization starts
+   t_r + 4        First corrected sample possible
+   t_r + 67       Tracker initialization over. First coefficient update
+                  possible from here
+   ============== ==========================================================
 
-Scan is full, in eight chains of inverting SDFH flip-flops, from
-``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge. The
-SRAMs are outside the chains. ``scan_en`` is also the test enable of the
-clock gates.
+The initialization delays the first coefficient update but not the
+corrected samples. The block has one reset and one clock, so there is no
+partial reset to sequence.
+
+9 Power
+=======
+
+9.1 Supply pins
+---------------
+
+The block's supply pins are straps on M9, 1.6 µm wide, from y = 2.151 µm
+to 65.079 µm. VDD has 17 and VSS 18, in VSS and VDD pairs 0.8 µm apart
+that repeat every 19.2 µm from x = 5.36 µm (VSS) and 7.76 µm (VDD), with
+one more VSS strap at x = 331.76 µm (run 7). The chip's M9 straps must
+reach every supply pin in the LEF.
+
+9.2 Power
+---------
+
+The power of run 7 was measured by the sign-off at TT, 0.7 V, in mode
+``func`` at 889 ps, with the activity of the workload run (one sample
+every 4 cycles, above the nominal rate). It is an estimate, because the
+SRAM share rests on the typical SRAM models. The activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+.. table:: Power at TT (run 7, estimate)
+
+   ============================ ========
+   Part                         mW
+   ============================ ========
+   Clock tree                   15.4
+   Registers                    10.8
+   Combinational logic          20.2
+   SRAMs                        27.3
+   Total                        73.7
+   Of it, leakage               0.7
+   ============================ ========
+
+Of the SRAM part, 14.3 mW comes from the typical SRAM Liberty and
+13.0 mW from the fixed figures that the specification gives for IR
+analysis (2.5 mW for each 256x32 SRAM and 3 mW for the 128x64), which
+the sign-off adds to it. Without the fixed figures the block draws
+60.7 mW.
+
+9.3 IR drop
+-----------
+
+The specification's static IR-drop limit is 2% per rail, and in the chip
+the drop of its grid up to the block's M9 pins adds to the block's own.
+The block's drop was measured from its M9 pins with ideal supplies there,
+at TT, 0.7 V, with the power of section 9.2. The table gives the share
+that the block takes and the share left to the chip's grid (run 7,
+estimate).
+
+.. table:: Static IR drop and its share (run 7, estimate)
+
+   ===== ============= ================= ===========================
+   Rail  Limit         Block             Left to the chip's grid
+   ===== ============= ================= ===========================
+   VDD   2% (14.0 mV)  1.73% (12.1 mV)   0.27% (1.9 mV)
+   VSS   2% (14.0 mV)  1.63% (11.4 mV)   0.37% (2.6 mV)
+   ===== ============= ================= ===========================
+
+The worst point is a clock buffer near x = 57.6 µm, y = 37.5 µm on both
+rails.
+
+10 Scan
+=======
+
+Scan is full, in eight chains of SDFH flip-flops, from ``scan_in[k]`` on
+the west edge to ``scan_out[k]`` on the east edge. The SRAMs are outside
+the chains, and ``scan_en`` is also the test enable of the clock gates.
+The two modes are listed below.
 
 .. table:: Modes
 
@@ -183,6 +450,56 @@ clock gates.
    shift  10 ns     1         Scan shift at 100 MHz
    ====== ========= ========= =============================================
 
-In mode ``shift`` the port delays are 40% of the period on every port.
-The chains are stitched after placement, so their lengths come with the
-routed netlist. In the RTL ``scan_out`` is tied low.
+The chains are stitched after placement. Their lengths in the routed
+netlist of run 7 are given below, 7,958 flip-flops in all, and a shift
+simulation passed through every chain. Each SDFH flip-flop has only an
+inverting output, so a chain of odd length returns its data inverted.
+
+.. table:: Scan chains (run 7)
+
+   ===== ========= ===================
+   Chain Length    Data at scan_out
+   ===== ========= ===================
+   0     721       Inverted
+   1     1,010     True
+   2     924       True
+   3     1,158     True
+   4     1,079     Inverted
+   5     917       Inverted
+   6     998       True
+   7     1,151     Inverted
+   ===== ========= ===================
+
+A full load takes 1,158 shift cycles (11.58 µs at 100 MHz). In mode
+``func`` the scan outputs follow the last flip-flop of their chains. In
+the RTL ``scan_out`` is tied low.
+
+11 Limitations
+==============
+
+The limitations of this release that the chip must allow for are listed
+below.
+
+.. table:: Limitations
+
+   =================== ==========================================================
+   Limitation          Effect
+   =================== ==========================================================
+   History depth       The longest history delay falls below 255 samples for
+                       W > 14 (section 6). A longer delay returns a newer sample
+   Tracker convergence With both sources of an antenna active, the two
+                       trackers learn from one residual, and each sees the other
+                       source's uncancelled echo as noise. Convergence then takes
+                       tens of thousands of samples (below)
+   =================== ==========================================================
+
+The tracker check (``tests/unit/tracker/check_convergence.py``, shared
+residual case) runs the tracker model with both sources of one antenna,
+four taps, regressor level 1024 and TRK_R set by the specification's
+rule. The rms residual never exceeds its uncancelled level, but after 200
+updates per source, which is 51,200 samples at the round-robin rate, it
+is still 2.4 to 3.4 times the noise floor (53.2 to 77.0 against 22.6
+estimate units, from about 700 in the first updates). The tracker
+document (section 8.1) gives the whole table. This was measured on the
+model at four taps, not on the RTL at three, and a faster fix needs a
+joint tracker per antenna or a residual-power estimate.

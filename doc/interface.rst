@@ -259,11 +259,30 @@ any cycle, back to back or between samples.
 
 Accepted samples are numbered n = 0, 1, 2, ... from reset, and sample n
 is written to history address n mod 256. The frame of sample n reads band
-b of antenna a from address (n − DELAY_ba) mod 256. At delay d the read
+b of antenna a from address (n − DELAY_ba) mod 256, antenna 0 at the
+frame's start edge h and antenna 1 at edge h + 2 (section 5.2). Each read
+sees every sample accepted up to the edge before it. At delay d the read
 returns sample n − d if fewer than 256 − d samples were accepted after
-sample n by the time of the read. At frame delay D this holds for every
-d ≤ 255 − ⌈(D + 2)/4⌉, and for all delays at D ≤ 1. An address not
-written since reset reads as zero.
+sample n by then, and otherwise the newer sample that has reused the
+address. An address not written since reset reads as zero.
+
+Accepted samples are at least 4 edges apart, so at frame delay D at most
+⌊D/4⌋ samples follow sample n before antenna 0's read and ⌊(D + 2)/4⌋
+before antenna 1's. The delays in the table below therefore always return
+sample n − d, whatever the pattern of sample gaps. Longer delays return
+n − d only while the samples come further apart.
+
+.. table:: Longest history delay at frame delay D
+
+   ======= ========= =====================
+   Antenna Read edge Longest delay d
+   ======= ========= =====================
+   0       h         255 − ⌊D/4⌋
+   1       h + 2     255 − ⌊(D + 2)/4⌋
+   ======= ========= =====================
+
+Both reach 255 only for D ≤ 1, and at D = 255 they are 192 and 191.
+Section 5.2 gives them by receive offset.
 
 5.2 Frames and pairing
 ----------------------
@@ -281,11 +300,32 @@ W as follows::
 
     D = W − 13,    13 ≤ W ≤ 268
 
-The neighbors keep W ≥ 20, which leaves the seven reserve pipeline cycles
-free to be taken without a change at the interface. A receive word with
-no frame in its subtract cycle is passed with zero estimates, so its
-corrected sample equals the receive sample. A frame with no receive word
-gives no output. Both cases are counted.
+The 13 cycles are those of the pipeline from the frame start to the
+output port register (section 5.5), which is fixed in this release, so
+the block pairs every offset in that window. A receive word with no frame
+in its subtract cycle is passed with zero estimates, so its corrected
+sample equals the receive sample. A frame with no receive word gives no
+output. Both cases are counted.
+
+Written with W, the longest history delays of section 5.1 are
+255 − ⌊(W − 13)/4⌋ for antenna 0 and 255 − ⌊(W − 11)/4⌋ for antenna 1.
+Both antennas have the whole 255-sample history only at W = 13 and
+W = 14, and every further 4 cycles of W take one sample off each
+antenna's longest delay. The table gives the shortest offsets and the
+longest one.
+
+.. table:: Longest history delay by receive offset W
+
+   ======== ======== ========= =========
+   W        D        Antenna 0 Antenna 1
+   ======== ======== ========= =========
+   13, 14   0, 1     255       255
+   15, 16   2, 3     255       254
+   17, 18   4, 5     254       254
+   19, 20   6, 7     254       253
+   21, 22   8, 9     253       253
+   267, 268 254, 255 192       191
+   ======== ======== ========= =========
 
 5.3 Output selection
 --------------------
@@ -501,3 +541,24 @@ table says so, and the testbench must not check it.
    Transfer in the first cycles after    No word is taken before edge t_r + 3 (section 7)
    reset
    ===================================== ===========================================================
+
+9 Limitations
+=============
+
+The limitations of this release that are seen at the ports are listed
+below. Neither is checked as an error by the block.
+
+.. table:: Limitations
+
+   =================== ==========================================================
+   Limitation          Effect at the ports
+   =================== ==========================================================
+   History depth       A history delay above the limit of section 5.1 can return
+                       a newer sample than n − d. The limit is 255 only for
+                       D ≤ 1 (W ≤ 14)
+   Tracker convergence With both sources of an antenna active, their trackers
+                       learn from one residual, and the corrected samples
+                       approach the noise floor only after tens of thousands of
+                       samples. The integration notes (section 11) give the
+                       figures
+   =================== ==========================================================

@@ -126,15 +126,17 @@ check_placement -verbose
 # ---------------------------------------------------------------------------
 # Changed nets
 # ---------------------------------------------------------------------------
-# A net is routed again when its pins changed or one of its cells moved or
-# changed layout. The incremental global route already removes the wires
-# of the nets that the resizer touched, and the rest are removed here.
-# Every other wire stays as it was.
+# The incremental global route gives new guides to the nets that the
+# repairs touched. The detailed router can't keep the other nets' wires,
+# though: it assigns tracks to every net that has guides, and on a trial
+# on run 7 with only the changed nets unrouted the first iteration stood at
+# 565,358 violations after 30% of the block. Every signal wire is therefore
+# removed and the block is routed in detail again on the kept guides,
+# which saves the global route.
 
 global_route -end_incremental
 
 set changed_nets 0
-set removed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
@@ -149,15 +151,12 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$changed} {
-        incr changed_nets
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr removed
-        }
+    incr changed_nets $changed
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-puts "nets routed again: $changed_nets, of which $removed kept a wire after the global route"
+puts "nets changed by the repairs: $changed_nets"
 
 # ---------------------------------------------------------------------------
 # Fill and route
