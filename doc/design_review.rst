@@ -176,8 +176,9 @@ Section numbers in the Fix column are those of the specification.
      - Pairing fails when the receive word follows the transmit word by
        fewer than 13 cycles.
      - serious
-     - The design needs W ≥ 13 with D = W − 13, and the neighbors keep
-       W ≥ 20 so that the seven reserve cycles stay available (7.3).
+     - The design needs W ≥ 13 with D = W − 13. The pipeline is frozen at
+       13 cycles, so every offset from 13 to 268 pairs, and the longest
+       correct history delay at each offset is given per antenna (7.3).
      - ``nominal`` run, phases ``w13`` and ``w20``
    * - R19
      - A commit at frame start changes samples already in the pipeline,
@@ -205,8 +206,9 @@ Section numbers in the Fix column are those of the specification.
        the cause is the algorithm.
      - serious
      - TRK_R is set to 64 times the receive power before cancellation
-       (10.2), which stops the rise. Convergence with both sources of an
-       antenna active still takes several thousand samples. A faster fix
+       (10.2), which stops the rise. With both sources of an antenna
+       active the residual is still 2.4 to 3.4 times the noise floor after
+       51,200 samples in the model's shared-residual case. A faster fix
        needs a residual-power estimate or a joint tracker per antenna,
        which is an architecture change and stays open.
      - ``tests/unit/tracker/check_convergence.py``, shared-residual case;

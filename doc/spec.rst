@@ -420,8 +420,11 @@ fixes the frame delay::
 
 Because the transmit and receive strobes come from one sample-rate enable,
 W is constant, and pairing holds for any pattern of 4- and 5-cycle gaps.
-The neighbors must keep W ≥ 20, so that the seven reserve pipeline cycles
-(section 12) can be taken without a change at the interface.
+The pipeline is frozen at 13 cycles, so the block pairs every offset in
+that window. The longest correct history delay falls by one sample for
+every 4 cycles of W beyond 14, to 255 − ⌊(W − 13)/4⌋ for antenna 0 and
+255 − ⌊(W − 11)/4⌋ for antenna 1. Both antennas have the whole
+255-sample history only at W = 13 and W = 14 (interface, section 5.2).
 
 A receive word with no frame in its subtract cycle is passed with zero
 estimates and counted in ``RX_UNPAIRED``. A frame with no receive word is
@@ -549,7 +552,9 @@ that each tracker sees includes the other source's uncancelled echo.
 (I² + Q², in receive LSB²) before cancellation, saturated to 0x7FFFFFFF.
 With a smaller R the first updates fit the other source's echo, and the
 residual rises before it decays. Even with this rule, convergence with
-both sources of an antenna active takes several thousand samples. The
+both sources of an antenna active is slow: in the model's shared-residual
+case the residual is still 2.4 to 3.4 times the noise floor after 200
+updates per source (51,200 samples). The
 reset value of ``TRK_R`` suits one active source per antenna.
 
 10.3 Schedule

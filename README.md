@@ -60,7 +60,7 @@ run.
 
 The history delay reaches 255 samples only at frame delays of 0 and 1
 (specification, section 6), and with both kernels of an antenna active the
-tracker converges over several thousand samples (review finding R21).
+tracker is still 2.4 to 3.4 times the noise floor after 51,200 samples (review finding R21).
 Both are listed in `signoff/pending`.
 
 The four-state reset simulation runs on the synthesized netlist, since
