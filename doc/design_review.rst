@@ -213,3 +213,53 @@ Section numbers in the Fix column are those of the specification.
        which is an architecture change and stays open.
      - ``tests/unit/tracker/check_convergence.py``, shared-residual case;
        open item ``tracker_convergence``
+
+2 Surviving mutants
+===================
+
+The sign-off draw of 30 mutants over all modules catches 26 (bar 26), and
+the draw of 20 in control logic catches 17 (bar 14). The tracker run's
+phases ``negative_tie`` and ``alpha_floor`` were added for survivors 28
+(a negative tie in the tracker's rounding, which must round away from
+zero to C = −162) and 95 (alpha below its floor of 2^35). The survivors
+that remain are listed with the reason that no port-level test reaches
+them. The design was not changed for any of them.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 1, 94
+     - Enable of the clock gates ``u_rotator.g_z[1].u_gate`` and
+       ``u_kernel.u_gate_cross_cs`` held at 1
+     - The registers behind each gate take their inputs from a stage whose
+       own gate opens on the previous token, so in an idle cycle they
+       reload the value they hold. Only clock power changes. A check on the
+       gate cell is refused by sign-off as a bench that reaches inside the
+       design, and the flattened gate netlist keeps no gate to check.
+   * - 27
+     - Test enable of ``u_filter.u_gate_line_partial`` held at 1
+     - The extra loads of the partial-line rows are overwritten by the next
+       token before the next stage samples them, so no output changes.
+   * - 6
+     - Bit 18 of the zero upper half written with a diagonal covariance
+       word
+     - The tracker reads only the real half of a diagonal entry and the
+       exponent from bits 37 to 32 of P_00, and the covariance SRAM is not
+       seen at the ports. This rests on reading the RTL; no mutated copy
+       was simulated.
+   * - 13
+     - ``extra_shift[0]`` stuck at 0 in the adder of bit 29 of the imaginary
+       line's rounding row
+     - The sum is at most 5 + 15 = 20, so bit 29 is 0 with or without the
+       fault and the mutant is equivalent for every input. Sign-off's proof
+       ran out of time on the whole design.
+   * - 92
+     - Bit 14 of ``SNAP_ABANDONED`` stuck at 0
+     - It needs 16,384 abandoned snapshots, far beyond the bench's time.
+   * - 110
+     - ``lift_load`` inverted on byte 3 of the lifted real residual
+     - Not analysed.

@@ -14,6 +14,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import arith                      # noqa: E402
 from model import pimc_model as model        # noqa: E402
+from model import tracker_math               # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 RUN_LIST = ROOT / "tests" / "bench_runs.txt"
@@ -481,6 +482,121 @@ def stream_into_update(scenario, lead):
         scenario.stream(4, "nominal")
 
 
+# ---------------------------------------------------------------------------
+# Residual aimed at a rounding tie of the tracker
+# ---------------------------------------------------------------------------
+
+class UpdateRecorder:
+    """Tracker numerics that keep the arguments of every update."""
+
+    def __init__(self):
+        self.updates = []
+
+    def __getattr__(self, name):
+        return getattr(tracker_math, name)
+
+    def update(self, *arguments):
+        self.updates.append(arguments)
+        return tracker_math.update(*arguments)
+
+
+def recorded_updates(scenario):
+    """(source, sample number, update arguments) of the updates since the last reset."""
+    recorder = UpdateRecorder()
+    trace = []
+    model.simulate(scenario.stimulus(), taps=TAPS, trace=trace, tracker=recorder)
+    starts = [event for event in trace if event[0] == "update"]
+    epoch_index = len(scenario.epochs) - 1
+    updates = []
+    for (_, edge, _, source), arguments in zip(starts, recorder.updates):
+        # An update starts one edge after the receive word of its frame
+        requests = [n for rx_edge, index, n in scenario.rx_requests
+                    if rx_edge == edge - 1 and index == epoch_index]
+        if requests:
+            updates.append((source, requests[0], arguments))
+    return updates
+
+
+def mac_results(arguments, error):
+    """MAC results, as (terms, shift), of a recorded update replayed with another residual."""
+    results = []
+    plain = tracker_math.result
+
+    def recorded(terms, shift):
+        results.append((list(terms), shift))
+        return plain(terms, shift)
+
+    state, taps, snapshot, shift, _, noise_r, noise_q = arguments
+    tracker_math.result = recorded
+    try:
+        tracker_math.update(state, taps, snapshot, shift, error, noise_r, noise_q)
+    finally:
+        tracker_math.result = plain
+    return results
+
+
+def tie_receive(first, second, shift):
+    """Receive part (a, b) with residual (4a, 4b) that makes first·4a + second·4b
+    a negative tie of rnd(·, shift) whose result sits exactly on a rounding point
+    of rnd(·, 19), or None. Returns (a, b, coefficient)."""
+    if shift < 3:
+        return None
+    modulus = 1 << (shift + 17)
+    target = (1 << (shift + 16)) + (1 << (shift - 3))
+    if first % 2 == 0 and second % 2 == 0:
+        return None
+    swap = first % 2 == 0
+    odd, other = (second, first) if swap else (first, second)
+    inverse = pow(odd, -1, modulus)
+    for free in range(-32767, 32768):
+        solved = ((target - other * free) * inverse) % modulus
+        if solved >= modulus // 2:
+            solved -= modulus
+        if not -32767 <= solved <= 32767:
+            continue
+        a, b = (free, solved) if swap else (solved, free)
+        total = 4 * (first * a + second * b)
+        coefficient = (total - (1 << (shift - 1)) - (1 << (shift + 18))) >> (shift + 19)
+        if -2048 <= coefficient <= -1:
+            return a, b, coefficient
+    return None
+
+
+def aim_negative_tie(scenario, candidates):
+    """Set the receive word of one of the first updates after a reset so that its
+    c step ends in a negative tie on a rounding point of the committed coefficient.
+
+    The residuals of the stream are zero, so every coefficient is zero and e = 4r.
+    The c step then accumulates kr·er + ki·ei for the real part and ki·er − kr·ei
+    for the imaginary part, with the gains read from a replay with e = (1, 0)."""
+    for source, n, arguments in recorded_updates(scenario)[:candidates]:
+        taps = arguments[1]
+        gains = mac_results(arguments, (1, 0))[-2 * taps:]
+        for tap in range(taps):
+            (_, gain_re, _), shift = gains[2 * tap]
+            (_, gain_im, _), _ = gains[2 * tap + 1]
+            for part, (first, second) in enumerate(((gain_re, gain_im), (gain_im, -gain_re))):
+                found = tie_receive(first, second, shift)
+                if found is None:
+                    continue
+                a, b, coefficient = found
+                accept, values, echo, noise = scenario.epoch.samples[n]
+                lanes = list(noise)
+                lanes[source // 2] = (a, b)
+                scenario.epoch.samples[n] = (accept, values, echo, tuple(lanes))
+
+                # The aimed c step, replayed with the residual now set
+                terms, shift = mac_results(arguments, (4 * a, 4 * b))[-2 * taps + 2 * tap + part]
+                total = sum(terms)
+                rounded = tracker_math.rnd(total, shift)
+                if not (total < 0 and total % (1 << shift) == 1 << (shift - 1)
+                        and rounded % (1 << 19) == 1 << 18
+                        and tracker_math.rnd(rounded, 19) == coefficient):
+                    raise AssertionError(f"{scenario.name}: residual not aimed at a tie")
+                return source, tap, part, coefficient
+    raise AssertionError(f"{scenario.name}: no update can be aimed at a negative tie")
+
+
 def expect(condition, scenario, message):
     if not condition:
         raise AssertionError(f"{scenario.name}: {message}")
@@ -923,7 +1039,8 @@ def case_readback():
 
 
 def case_tracker():
-    """Tracker settings written during an initialization and an update, and lost snapshots."""
+    """Tracker settings written during an initialization and an update, lost snapshots,
+    a negative rounding tie and alpha below its floor."""
     s = Scenario("tracker", seed=1010)
     release = s.reset()
     s.phase("p0_in_init")
@@ -962,6 +1079,44 @@ def case_tracker():
         s.idle(5)
     s.idle(20)
 
+    # The first update of each source with its residual free, one of them
+    # aimed at a negative tie that decides a committed coefficient
+    release = s.reset()
+    s.phase("negative_tie")
+    tie_start = s.cursor
+    s.configure(delays=(0, 0, 0, 0), frame_delay=7, fcw=(0x0A000000, 0x14000000), shift=0x1111)
+    ready(s, release)
+    s.set_echo({})
+    quiet = ((0, 0), (0, 0))
+    s.stream(5 * 64, "four", noises=[quiet] * (5 * 64))
+    source, tap, part, coefficient = aim_negative_tie(s, 4)
+    s.drain()
+    s.read_coefficients(source, 0xD8)
+    s.idle(20)
+
+    # One regressor in every frame and R at zero, so that from the second
+    # update of each source on alpha falls below 2^35 and takes the floor
+    release = s.reset()
+    s.phase("alpha_floor")
+    s.configure(delays=(0, 0, 0, 0), frame_delay=7, fcw=(0, 0), shift=0x5555)
+    s.write(model.TRK_R, 0)
+    ready(s, release)
+    s.set_echo(ECHO_PATH)
+    constant = s.random_sample()
+    s.stream(10 * 64, "four", values=[constant] * (10 * 64))
+    floored = 0
+    for _, _, arguments in recorded_updates(s):
+        taps = arguments[1]
+        terms, shift = mac_results(arguments, arguments[4])[1 + 2 * taps]
+        if terms == [1 << 35] and shift == 5:
+            floored += 1
+    expect(floored >= 4, s, f"alpha took the floor in {floored} updates")
+    s.drain()
+    for number in range(4):
+        s.read_coefficients(number, 0xDC + number)
+        s.idle(5)
+    s.idle(20)
+
     def check():
         counters = s.status(0xD0)
         expect(counters["SNAP_ABANDONED"] >= 1, s, "no snapshot was abandoned")
@@ -969,10 +1124,13 @@ def case_tracker():
         last_abandon = max(event[1] for event in abandons)
         later = [event for event in s.events("update") if event[1] > last_abandon]
         expect(later, s, "no update after the last abandoned snapshot")
-        inits = s.events("init")
+        inits = [event for event in s.events("init") if event[1] < tie_start]
         expect(len(inits) == 2, s, f"{len(inits)} initializations")
         expect(inits[0][2] == 0x10000000 and inits[1][2] == 0x04000000, s,
                f"P0 latched as {[hex(e[2]) for e in inits]}")
+        committed = s.coefficients(0xD8)[tap]
+        expect((committed.real, committed.imag)[part] == coefficient, s,
+               f"tap {tap} of source {source} is {committed}, aimed at {coefficient} in part {part}")
     s.checks.append(check)
     return s
 
