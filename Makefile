@@ -21,7 +21,7 @@ LOADER   := flow/config.tcl flow/load.tcl constraints/func.sdc
 LIBRARY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: all synth floorplan pdn global place cts route eco final gds image checks ci signoff FORCE \
-        check-floorplan check-fanout check-balance check-slvt check-scan check-reset eco views pins \
+        check-floorplan check-fanout check-balance check-slvt check-scan check-reset eco views pins eco-history \
         signoff-function signoff-early flow-check-global flow-check-place
 all: gds views image
 
@@ -284,6 +284,15 @@ check-reset: $(BUILD)/1_synth.v
 	python3 scripts/reset_x.py $< $(BUILD)/reset_x
 
 checks: check-floorplan check-fanout check-balance check-slvt check-scan check-reset
+
+# The history flags copied per half word for the fanout limit, kept as a
+# patch on the frozen RTL and proven equivalent on a patched copy. It was
+# placed and routed globally in run 10 but is not in the routed block.
+eco-history:
+	@mkdir -p $(BUILD)/eco
+	cp rtl/pimc_history.sv $(BUILD)/eco/pimc_history.sv
+	patch -s $(BUILD)/eco/pimc_history.sv eco/history_half_word.patch
+	env REVISED=$(BUILD)/eco/pimc_history.sv $(YOSYS) -q -c scripts/equiv_history.tcl
 
 # ---------------------------------------------------------------------------
 # Sign-off
