@@ -21,7 +21,7 @@ LOADER   := flow/config.tcl flow/load.tcl constraints/func.sdc
 LIBRARY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: all synth floorplan pdn global place cts route eco final gds image checks ci signoff FORCE \
-        check-floorplan check-fanout check-balance check-slvt check-scan check-reset eco views pins eco-history \
+        check-floorplan check-fanout check-balance check-slvt check-scan check-reset eco views pins eco-history clock-slews clock-slews-cts \
         signoff-function signoff-early flow-check-global flow-check-place
 all: gds views image
 
@@ -294,6 +294,16 @@ eco-history:
 	patch -s $(BUILD)/eco/pimc_history.sv eco/history_half_word.patch
 	env REVISED=$(BUILD)/eco/pimc_history.sv $(YOSYS) -q -c scripts/equiv_history.tcl
 
+# Clock-tree slews at SS, TT and FF in both modes, after the tree on the
+# placement estimate and on the final extraction. Reports only: the limit
+# is judged by the sign-off.
+
+clock-slews-cts: $(BUILD)/5_cts.odb
+	env STAGE_ODB=$< $(PINNED) $(OPENROAD) scripts/clock_slews.tcl
+
+clock-slews: $(BUILD)/6_final.odb
+	env STAGE_ODB=$< STAGE_SPEF=$(BUILD)/6_final.spef $(PINNED) $(OPENROAD) scripts/clock_slews.tcl
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
@@ -312,6 +322,7 @@ signoff-early: $(BUILD)/4_place.odb
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := \
 	"signoff run signoff/pimc.toml --record -j 8 $(SIGNOFF_ARGS)" \
+	"env STAGE_ODB=$(BUILD)/6_final.odb STAGE_SPEF=$(BUILD)/6_final.spef $(OPENROAD) scripts/clock_slews.tcl" \
 	"$(ODB_PY) scripts/check_fanout.py $(BUILD)/1_synth.odb" \
 	"$(ODB_PY) scripts/check_fanout.py $(BUILD)/6_final.odb" \
 	"$(ODB_PY) scripts/check_balance.py $(BUILD)/6_final.odb $(BUILD)/6_final.spef" \
