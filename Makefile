@@ -190,7 +190,15 @@ $(BUILD)/eco.sum: $(BUILD)/6_2_route.odb flow/eco.tcl flow/port_skew.tcl flow/cl
 $(BUILD)/6_3_eco.odb: $(BUILD)/eco.sum
 	$(call run,$(PINNED) $(OPENROAD) flow/eco.tcl,6_3_eco)
 
-eco: $(BUILD)/6_3_eco.odb
+# Threshold-voltage swaps on the routed wires then fix what the new wires
+# left, and the stage fails on any violation that remains.
+$(BUILD)/eco_vt.sum: $(BUILD)/6_3_eco.odb flow/eco_vt.tcl flow/clock_slew.tcl $(LOADER) FORCE
+	$(stamp)
+
+$(BUILD)/6_4_eco_vt.odb: $(BUILD)/eco_vt.sum
+	$(call run,$(PINNED) $(OPENROAD) flow/eco_vt.tcl,6_4_eco_vt)
+
+eco: $(BUILD)/6_4_eco_vt.odb
 
 # ---------------------------------------------------------------------------
 # Final views
@@ -198,7 +206,7 @@ eco: $(BUILD)/6_3_eco.odb
 # The final stage writes the database and the DEF together, and the GDS is
 # streamed from that DEF.
 
-$(BUILD)/final.sum: $(BUILD)/6_3_eco.odb flow/final.tcl $(LOADER) FORCE
+$(BUILD)/final.sum: $(BUILD)/6_4_eco_vt.odb flow/final.tcl $(LOADER) FORCE
 	$(stamp)
 
 $(BUILD)/6_final.odb: $(BUILD)/final.sum

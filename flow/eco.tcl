@@ -183,11 +183,8 @@ write_db $build/6_3_eco.odb
 # ---------------------------------------------------------------------------
 # Timing of the result
 # ---------------------------------------------------------------------------
-# The stage is judged on its own wires, extracted again, at both corners.
-# Any setup, hold, slew or capacitance violation fails it, after the
-# database is written for inspection, and so does a clock edge at the
-# registers over 68 ps at SS, which is the 60 ps limit at TT scaled by the ratio of the two on
-# run 7 (76.2 ps at TT for 87 ps at SS).
+# The routed wires are extracted again. The threshold-voltage step that
+# follows fixes what the new wires left and judges the stage.
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_3_eco.spef
@@ -196,35 +193,8 @@ dict for {corner name} $corners {
 }
 
 set folder $build/reports
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 10 -digits 1 > $folder/6_3_eco_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $folder/6_3_eco_hold.rpt
 report_check_types -max_slew -max_capacitance -violators > $folder/6_3_eco_electrical.rpt
-
-set failures {}
-foreach corner [dict keys $corners] {
-    set setup [worst_slack -max -corner $corner]
-    set hold  [worst_slack -min -corner $corner]
-    puts [format "%-5s setup %7.1f ps  hold %7.1f ps" $corner $setup $hold]
-    if {$setup < 0} { lappend failures "setup at $corner" }
-    if {$hold < 0}  { lappend failures "hold at $corner" }
-}
-
-set slew_violations [sta::max_slew_violation_count]
-set cap_violations  [sta::max_capacitance_violation_count]
-puts "slew violations: $slew_violations, capacitance violations: $cap_violations"
-if {$slew_violations} { lappend failures "$slew_violations slew" }
-if {$cap_violations}  { lappend failures "$cap_violations capacitance" }
-
-set slow_edges 0
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [is_leaf_net $net] && [clock_sink_slew $net] > 68} {
-        puts [format "clock edge %.1f ps on %s" [clock_sink_slew $net] [$net getName]]
-        incr slow_edges
-    }
-}
-if {$slow_edges} { lappend failures "$slow_edges slow clock nets" }
-
-if {[llength $failures]} {
-    error "ECO result fails: [join $failures {, }]"
-}
-puts "ECO result: no violation"

@@ -4,7 +4,7 @@
 
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage $build/6_3_eco.odb
+load_stage $build/6_4_eco_vt.odb
 
 # ---------------------------------------------------------------------------
 # Final views
