@@ -190,13 +190,20 @@ $(BUILD)/eco.sum: $(BUILD)/6_2_route.odb flow/eco.tcl flow/port_skew.tcl flow/cl
 $(BUILD)/6_3_eco.odb: $(BUILD)/eco.sum
 	$(call run,$(PINNED) $(OPENROAD) flow/eco.tcl,6_3_eco)
 
-# Threshold-voltage swaps on the routed wires then fix what the new wires
-# left, and the stage fails on any violation that remains.
+# Threshold-voltage swaps, chosen in one session and applied to the routed
+# wires in another, then fix what the new wires left, and the stage fails
+# on any violation that remains.
 $(BUILD)/eco_vt.sum: $(BUILD)/6_3_eco.odb flow/eco_vt.tcl flow/clock_slew.tcl $(LOADER) FORCE
 	$(stamp)
 
-$(BUILD)/6_4_eco_vt.odb: $(BUILD)/eco_vt.sum
+$(BUILD)/6_4_swaps.txt: $(BUILD)/eco_vt.sum
 	$(call run,$(PINNED) $(OPENROAD) flow/eco_vt.tcl,6_4_eco_vt)
+
+$(BUILD)/eco_apply.sum: $(BUILD)/6_3_eco.odb $(BUILD)/6_4_swaps.txt flow/eco_apply.tcl flow/clock_slew.tcl $(LOADER) FORCE
+	$(stamp)
+
+$(BUILD)/6_4_eco_vt.odb: $(BUILD)/eco_apply.sum
+	$(call run,$(PINNED) $(OPENROAD) flow/eco_apply.tcl,6_4_eco_apply)
 
 eco: $(BUILD)/6_4_eco_vt.odb
 

@@ -1,5 +1,5 @@
 # ===========================================================================
-# eco_vt.tcl : threshold-voltage fixes on the routed wires
+# eco_vt.tcl : threshold-voltage fixes chosen on the routed wires
 # ===========================================================================
 
 set ::clock_tree_built 1
@@ -22,10 +22,17 @@ report_worst_slack -min -digits 1
 # here keeps the routed wires and their extraction. Routing the block again
 # in the ECO stage moved setup by up to 15 ps on run 9, which a second
 # route would only shuffle. The resizer's swaps crash in the global
-# router's callbacks unless an incremental route is open. It is never
-# closed, because closing it removes the wires of every swapped net.
+# router's callbacks unless an incremental route is open, and that route
+# removes the wire of every net on a swapped cell (177 nets on run 9). The
+# swaps are therefore only chosen here and written to a list, which
+# eco_apply.tcl applies to the routed database in a session of its own.
 
 global_route -start_incremental
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
 
 proc faster_flavour {inst} {
     set master [[$inst getMaster] getName]
@@ -79,45 +86,16 @@ repair_timing -setup -sequence vt_swap -setup_margin 3 -repair_tns 100
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-write_db $build/6_4_eco_vt.odb
-
-# ---------------------------------------------------------------------------
-# Judgement
-# ---------------------------------------------------------------------------
-# Any setup, hold, slew or capacitance violation fails the stage, after the
-# database is written for inspection, and so does a clock edge at the
-# registers over 68 ps at SS, which is the 60 ps limit at TT scaled by the
-# ratio of the two on run 7 (76.2 ps at TT for 87 ps at SS).
-
-report_checks -path_delay max -group_path_count 10 -digits 1 > $folder/6_4_eco_vt_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $folder/6_4_eco_vt_hold.rpt
-report_check_types -max_slew -max_capacitance -violators > $folder/6_4_eco_vt_electrical.rpt
-
-set failures {}
-foreach corner [dict keys $corners] {
-    set setup [worst_slack -max -corner $corner]
-    set hold  [worst_slack -min -corner $corner]
-    puts [format "%-5s setup %7.1f ps  hold %7.1f ps" $corner $setup $hold]
-    if {$setup < 0} { lappend failures "setup at $corner" }
-    if {$hold < 0}  { lappend failures "hold at $corner" }
-}
-
-set slew_violations [sta::max_slew_violation_count]
-set cap_violations  [sta::max_capacitance_violation_count]
-puts "slew violations: $slew_violations, capacitance violations: $cap_violations"
-if {$slew_violations} { lappend failures "$slew_violations slew" }
-if {$cap_violations}  { lappend failures "$cap_violations capacitance" }
-
-set slow_edges 0
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [is_leaf_net $net] && [clock_sink_slew $net] > 68} {
-        puts [format "clock edge %.1f ps on %s" [clock_sink_slew $net] [$net getName]]
-        incr slow_edges
+set handle [open $build/6_4_swaps.txt w]
+set count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [dict get $before $name] ne $master} {
+        puts $handle [list $name $master]
+        incr count
     }
 }
-if {$slow_edges} { lappend failures "$slow_edges slow clock nets" }
+close $handle
+puts "threshold-voltage swaps: $count"
 
-if {[llength $failures]} {
-    error "ECO result fails: [join $failures {, }]"
-}
-puts "ECO result: no violation"
