@@ -25,4 +25,10 @@ not produce the figure.
    5   Frozen RTL, fixed outline    place     −10.7     −112.1     −9.4      —        —     11,199      005_freeze
    6   Run 3 placement, routed      sign-off  +2.2      0          −6.3      0        0     12,470      006_first_route
    7   Frozen RTL, routed           sign-off  +5.3      0          −2.6      0        0     12,534      007_frozen_route
+   8   Per-side history flag copies synthesis —         —          —         —        —     —           008_fanout_side_copies
+   9   Frozen RTL, closure          global    −10.8     −76.4      +4.7      0        —     12,584      009_closure
+   9   Frozen RTL, closure          routed    +1.9      0          +1.7      —        0     —           009_closure
+   9   ECO, repairs and route       ECO       −14.2     —          +6.9      —        0     —           009_closure
+   9   ECO, threshold swaps         sign-off  +3.1      0          +7.8      0        0     12,579      009_closure
+   10  Half-word flag copies        global    −21.1     −58.0      +8.7      0        —     12,546      010_half_word_copies
    === ============================ ========= ========= ========== ========= ======== ===== =========== ==================

@@ -7,15 +7,15 @@ pimc,bench_latency_rx,2
 pimc,bench_recursion_cycles,112
 pimc,bench_sustain_start_ns,94.2
 pimc,bench_sustain_stop_ns,6139.4
-pimc,cell_area_um2,10630.4
-pimc,core_area_um2,20527.8
-pimc,die_area_um2,22237.8
+pimc,cell_area_um2,10738.1
+pimc,core_area_um2,20875.4
+pimc,die_area_um2,22599.4
 pimc,excepted_endpoints,0
 pimc,exceptions,2
-pimc,hold_slack_ns,-0.006334
+pimc,hold_slack_ns,0.007849
 pimc,period_ns,0.889
-pimc,power_mw,74.0399
-pimc,setup_slack_ns,0.002155
-pimc,synth_cells,64803
-pimc,timed_endpoints,32318
-pimc,wire_length_um,391430
+pimc,power_mw,75.0834
+pimc,setup_slack_ns,0.003066
+pimc,synth_cells,65331
+pimc,timed_endpoints,33108
+pimc,wire_length_um,384643
