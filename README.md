@@ -17,17 +17,20 @@ cells coloured by unit, the four history SRAMs at the west end and the
 covariance SRAM of the tracker at the east, on the south edge.
 `doc/layout_placed.png` shows run 5's placement.*
 
-**Status: SIGNOFF PASS, with one project target open.** Run 9 took the
-frozen RTL from an empty build folder through placement, the clock tree,
-routing, the ECO stage and the GDS, and the whole `signoff` run on it
-(commit 6172401, recorded in `runs/signoff.csv`) gave SIGNOFF PASS with
-28 checks passing. The project's own scripts pass on the same database
-except the fanout check: four history registers drive 36 loads against 24.
-Three attempts were made (runs 4, 8 and 10). The third, kept as the
-patch `eco/history_half_word.patch`, meets the limit on the synthesized
-and placed netlists but was not routed, so the item stays in
-`signoff/pending` with the two design limitations below. `signoff run
---release` fails while these are open.
+**Status: release 1.0, SIGNOFF PASS, with one project target open.**
+Run 9 took the frozen RTL from an empty build folder through placement,
+the clock tree, routing, the ECO stage and the GDS. The whole `signoff`
+run on it gave SIGNOFF PASS with 28 checks passing (recorded in
+`runs/signoff.csv`), and `signoff run --release` on the same database
+gave SIGNOFF PASS with 29, the record check included. Release 1.0 is the
+RTL and flow of commit 6172401, which later commits leave unchanged; it
+is rebuilt with `git checkout 6172401`, `make` and
+`make signoff SIGNOFF_ARGS=--release`. The project's own scripts pass on
+the same database except the fanout check: four history registers drive
+36 loads against 24. Three attempts were made (runs 4, 8 and 10). The
+third, kept as the patch `eco/history_half_word.patch`, meets the limit
+on the synthesized and placed netlists but was not routed, so the item
+stays in `signoff/pending` with the two design limitations below.
 
 Run 9 was not one uninterrupted `make` on one commit. Its stages through
 detailed routing ran with commit cc50b1d, and the ECO stage, its
