@@ -165,3 +165,11 @@ four-state reset checks pass. The fanout check fails on both netlists
 with the four history registers of the frozen RTL, whose third fix
 (run 10) is kept as a patch. The DRC deck ran on 48 of the die's 238
 windows, as the sign-off samples them.
+
+A release run of the sign-off on the same database,
+``signoff run signoff/pimc.toml --release``, also passed, with the record
+check comparing its figures to ``runs/signoff.csv``::
+
+   SIGNOFF PASS pimc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI on a clean clone of commit 0edeb40 passed 7 of 7 steps in 961 s.
