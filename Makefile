@@ -22,7 +22,7 @@ LIBRARY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: all synth floorplan pdn global place cts route eco final gds image checks ci signoff FORCE \
         check-floorplan check-fanout check-balance check-slvt check-scan check-reset eco views pins eco-history clock-slews clock-slews-cts \
-        signoff-function signoff-early flow-check-global flow-check-place
+        signoff-function signoff-early signoff-steps flow-check-global flow-check-place
 all: gds views image
 
 # ---------------------------------------------------------------------------
@@ -346,7 +346,15 @@ SIGNOFF_STEPS := \
 	"$(ODB_PY) scripts/scan_shift.py $(BUILD)/6_final.odb --work $(BUILD)/scan_final" \
 	"python3 scripts/reset_x.py $(BUILD)/1_synth.v $(BUILD)/reset_x"
 
-signoff: $(BUILD)/6_final.gds
+# make signoff rebuilds in two phases, each in its own make: first the
+# release 1.0 database and GDS, then the release 1.1 ECO on it and both
+# sign-offs with the project's checks (signoff-steps). The whole is timed.
+signoff:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory gds && $(MAKE) --no-print-directory signoff-steps; rc=$$?; \
+	echo "make signoff took $$(( $$(date +%s) - start )) s"; exit $$rc
+
+signoff-steps: $(BUILD)/6_final.gds
 	@failed=0; start=$$(date +%s); \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
