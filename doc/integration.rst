@@ -54,9 +54,10 @@ of them is kept in the repository. The table gives how each one is made.
                                             decaps and taps, scan stitched
    SPEF           ``pimc.spef``             OpenRCX extraction with the kit's rule file in the final
                                             stage. One rule set serves every corner
-   SDC, ``func``  ``pimc.sdc``              ``write_sdc`` of ``constraints/func.sdc`` as loaded on
-                                            the final database
-   SDC, ``shift`` ``constraints/shift.sdc`` The committed file (``clk`` at 10 ns, ``scan_en`` at 1)
+   SDC, ``func``  ``pimc_func.sdc``         ``write_sdc`` of ``constraints/func.sdc`` as read at SS
+                                            on the final database and its SPEF
+   SDC, ``shift`` ``pimc_shift.sdc``        ``write_sdc`` of ``constraints/shift.sdc``, read in the
+                                            same way (``clk`` at 10 ns, ``scan_en`` at 1)
    ============== ========================= ======================================================
 
 Each timing model is written in a session with its own corner alone,
@@ -69,10 +70,17 @@ are written in mode ``func``, where ``scan_en`` is held at 0, so
 ``scan_en`` has no arcs in them. The Liberty models list VDD and VSS as
 plain input pins.
 
-The ``func`` SDC gives every port delay its resolved reference register,
-so it needs none of the procedures that the committed constraints source.
-Mode ``shift`` is given only by ``constraints/shift.sdc``, which still
-sources a procedure file shipped with the sign-off command.
+Both SDCs are plain SDC. The committed constraints count the port
+delays from the mean clock arrival at the registers through a procedure
+file that is shipped with the sign-off command. The written files hold
+the result instead, a reference pin on every port delay, and source no
+file. Each mode is read in a session of its own at SS, with the final
+SPEF read before the constraints, so the reference pin is the register
+clock pin nearest the mean arrival at SS. That is the pin which the
+sign-off takes at SS. On run 9 it is ``u_filter/est3[3]$_DFF_P_/CLK`` in
+both modes. The sign-off counts from other registers at TT and FF, and
+this pin arrives 0.4 ps after the TT mean and 0.9 ps after the FF mean
+(run 9, sign-off).
 
 2.2 Read-back
 -------------
@@ -98,24 +106,69 @@ content. The checks are listed below.
                   every port present, five SRAMs
    SPEF           Read with the netlist. Every driver with loads has
                   parasitics, and none is partial
-   SDC            Each mode's file read on the netlist without an unmatched
-                  object, ``clk`` at its period, no input or output without a
-                  delay, and timing runs through it. Mode ``func`` must have
-                  no unconstrained endpoint. In mode ``shift`` they are
-                  counted only
+   SDC            Each mode's file read on the netlist and the SPEF, with the
+                  clock gates of section 2.3. No line beyond SDC, no unmatched
+                  object, a reference pin on the port delays, ``clk`` at its
+                  period, no input or output without a delay and no
+                  unconstrained endpoint, and timing runs through it
    ============== ================================================================
 
-On run 9 every check passed. The netlist holds 76,138 instances, and the
-1,192 drivers without parasitics drive no load (dummy clock-tree loads
-and unused outputs). Timed at SS through the views, mode ``func`` has a
-worst setup slack of 3.1 ps and hold slack of 18.1 ps, the sign-off's
-figures. Mode ``shift`` read back on the netlist counts 12,415
-unconstrained endpoints (the scan inputs among them) and reads a hold
-slack of −22.2 ps at SS, where the sign-off reads +18.1 ps in that mode.
-The difference was not traced, so the ``shift`` read-back shows only
-that the file can be read.
+Every check passed on the views of the run 9 database. The netlist
+holds 76,138 instances, and the 1,192 drivers without parasitics drive no
+load (dummy clock-tree loads and unused outputs). Timed at SS through the
+views, both modes give the sign-off's figures, as the table shows.
 
-2.3 Figures from the typical SRAM models
+.. table:: Read-back at SS against the sign-off (run 9)
+
+   ====== ============= ================= ================= ===============
+   Mode   Unconstrained Setup slack (ps)  Hold slack (ps)   Sign-off (ps)
+          endpoints                                         setup / hold
+   ====== ============= ================= ================= ===============
+   func   0             3.1               18.1              3.1 / 18.1
+   shift  0             5,561.4           18.1              5,561.4 / 18.1
+   ====== ============= ================= ================= ===============
+
+The read-back of mode ``shift`` in release 1.0 counted 12,415
+unconstrained endpoints and a hold slack of −22.2 ps on the same
+database. It read the committed file on the netlist with the kit's clock
+gates and without the SPEF. The endpoints were the inputs of the
+registers behind clock gates and the pins fed only from them
+(section 2.3). Without parasitics the procedure took
+``u_history/wr_ptr[1]$_SDFFE_PP0P_/CLK`` as the reference, at 221.8 ps,
+and the worst hold path ran from ``tx_data[125]`` to
+``u_tx/tx_sample[125]``, whose clock arrived at 257.4 ps::
+
+   221.8392 ^ u_history/wr_ptr[1]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+   247.7729   data arrival time
+   257.4127 ^ u_tx/tx_sample[125]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   -22.1712   slack (VIOLATED)
+
+The sign-off reads +50.2 ps on that path.
+
+2.3 Mode shift and the clock gates
+----------------------------------
+
+In mode ``shift`` the constraints hold ``scan_en`` at 1, and ``scan_en``
+is also the test enable (SE) of every clock gate. The kit's ICG cells
+give GCLK two arcs from CLK, an unconditional rising arc and a falling
+arc under the condition ``(ENA) + (!ENA * SE)``. With SE at 1 the
+condition is true, and OpenSTA then disables the unconditional arc as the
+default of the pair::
+
+   u_filter/g_bank[0].u_gate/u_cell CLK GCLK constant SE=1
+
+No rising edge of ``clk`` passes an open gate, and the registers behind
+the 413 gates are left without a clock. The views are therefore resolved
+and read back with copies of the SS sequential Liberty files from which
+this one condition is removed, at the ten ICG cells of each of the LVT,
+RVT and SLVT files. ``flow/views.tcl`` writes them to
+``build/pimc/views_lib/`` and stops if any count differs. The sign-off
+times the clock gates with the same edit. A chip that times the block
+flat in mode ``shift`` with the kit's own files must make the same edit,
+or the registers behind the gates go untimed. Mode ``func`` holds SE at
+0, where the condition reduces to ENA and no arc is disabled.
+
+2.4 Figures from the typical SRAM models
 ----------------------------------------
 
 The SRAMs have one typical Liberty view, which the flow and the sign-off
@@ -350,6 +403,35 @@ pins that long after the block's ``clk`` edge.
    SS    −189.2 to +57.5    49.7 to 221.2    378.8 to 464.5
    FF    −119.0 to −9.5     42.9 to 138.3    226.1 to 267.7
    ===== ================== ================ ==============================
+
+7.3 Clock slew
+--------------
+
+The clock-slew limit of 60 ps at TT is judged by the sign-off at the
+7,958 flip-flop clock pins. The project's report
+(``scripts/clock_slews.tcl``, on the flow's extraction) reads every pin
+of the tree instead: the clock pins of the flip-flops and of the five
+SRAMs, and the inputs of the clock buffers and clock gates. The table
+gives the slowest edge of each group (run 9).
+
+.. table:: Clock slew by group of pins (run 9)
+
+   ======================================= ================ ======= ======= =======
+   Pins                                    Read by          SS (ps) TT (ps) FF (ps)
+   ======================================= ================ ======= ======= =======
+   Flip-flop clock pins (7,958)            Sign-off         38.5    28.5    23.7
+   Flip-flop clock pins (7,958)            Project report   38.5    28.2    23.0
+   SRAM clock pins (5)                     Project report   53.5    45.7    43.1
+   Buffer and clock-gate inputs (2,388)    Project report   93.3    86.1    82.6
+   ======================================= ================ ======= ======= =======
+
+The project's report gives 45.7 ps at TT for its sinks, the flip-flops
+and SRAMs together. That figure is the clock pin of
+``u_history/u_sram_a1``, and the flip-flops read 28.2 ps. The sign-off
+extracts the layout again and reads 28.5 ps at the same flip-flop,
+``u_tx/trk_init_cmd$_SDFF_PP0_``. The slowest pin of the tree is the
+input of the leaf buffer ``clkbuf_leaf_48_clk_regs`` on net
+``clknet_3_4_0_clk_regs``, which is not a sink.
 
 8 Reset
 =======

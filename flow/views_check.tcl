@@ -2,10 +2,11 @@
 # views_check.tcl : read-back of the hand-off views
 # ===========================================================================
 # VIEW_CHECK selects the session: abstract (LEF with the technology LEF
-# alone, and both timing models), func (netlist, parasitics and the written
-# constraints) or shift (netlist and the shift-mode constraints).
+# alone, and both timing models), or func or shift (netlist, parasitics and
+# that mode's written constraints).
 
 source flow/config.tcl
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "7_fanout"}]
 
 set folder  $build/views
 set check   $::env(VIEW_CHECK)
@@ -92,12 +93,12 @@ abstract {
     puts [format "LEF: %s is %.3f x %.3f um, class %s" $design $width $height [$master getType]]
 
     # Outline of the routed layout, from the header of its DEF
-    set source [open $build/6_final.def]
+    set source [open $build/$view_stage.def]
     set top [read $source 8192]
     close $source
     if {![regexp {DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} \
             $top -> x0 y0 x1 y1] || ![regexp {UNITS DISTANCE MICRONS (\d+)} $top -> def_dbu]} {
-        error "$build/6_final.def has no DIEAREA"
+        error "$build/$view_stage.def has no DIEAREA"
     }
     set die_width  [expr {($x1 - $x0) / double($def_dbu)}]
     set die_height [expr {($y1 - $y0) / double($def_dbu)}]
@@ -298,8 +299,13 @@ func - shift {
     # Netlist
     # -----------------------------------------------------------------------
 
+    # The sequential libraries are the copies that views.tcl edited, with
+    # which the clock gates pass the rising edge while scan_en is 1.
     source $platform/liberty_suppressions.tcl
     foreach file [liberty_files SS] {
+        if {[string match *_SEQ_* [file tail $file]]} {
+            set file $build/views_lib/[file tail $file]
+        }
         read_liberty $file
     }
     read_lef -tech $tech_lef
@@ -338,12 +344,11 @@ func - shift {
     # Parasitics and constraints
     # -----------------------------------------------------------------------
 
-    set ::clock_tree_built 1
+    set messages [tool_messages [list read_spef $folder/$design.spef]]
+    foreach line [unmatched $messages] {
+        fault "SPEF: $line"
+    }
     if {$check eq "func"} {
-        set messages [tool_messages [list read_spef $folder/$design.spef]]
-        foreach line [unmatched $messages] {
-            fault "SPEF: $line"
-        }
         # Drivers whose outputs load nothing (dummy clock loads, unused
         # outputs) have no net in the SPEF and are only counted.
         set annotation [tool_messages {report_parasitic_annotation -report_unannotated}]
@@ -378,13 +383,26 @@ func - shift {
             fault "SPEF: $partial drivers with partial parasitics"
         }
         puts "SPEF: $unannotated drivers without parasitics, $unloaded of them without loads"
-
-        set sdc $folder/$design.sdc
-        set period 889
-    } else {
-        set sdc constraints/shift.sdc
-        set period 10000
     }
+
+    # The written constraints must stand alone
+    set sdc $folder/${design}_$check.sdc
+    set period [dict get {func 889 shift 10000} $check]
+    set source [open $sdc]
+    set text [read $source]
+    close $source
+    foreach {line command} [regexp -all -inline -line {^\s*(source|package|namespace)\s.*$} $text] {
+        fault "SDC $check: not plain SDC: $line"
+    }
+
+    set references {}
+    foreach {-> pin} [regexp -all -inline {reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+        lappend references $pin
+    }
+    if {![llength $references]} {
+        fault "SDC $check: no port delay has a reference pin"
+    }
+    puts "SDC $check: port delays against [join [lsort -unique $references] {, }]"
 
     set messages [tool_messages [list read_sdc $sdc]]
     foreach line [unmatched $messages] {
@@ -402,12 +420,14 @@ func - shift {
         fault "SDC $check: $line"
     }
 
-    # Every endpoint is timed in func. In shift most of them are left
-    # without a path by the tools, so they are counted there, not judged.
+    # Every endpoint is timed in both modes
     set unconstrained [tool_messages {check_setup -unconstrained_endpoints}]
     set count 0
-    regexp {There are (\d+) unconstrained endpoints} $unconstrained -> count
-    if {$check eq "func" && $count > 0} {
+    if {[string trim $unconstrained] ne ""
+            && ![regexp {There are (\d+) unconstrained endpoints} $unconstrained -> count]} {
+        error "SDC $check: check_setup report not understood"
+    }
+    if {$count > 0} {
         fault "SDC $check: $count unconstrained endpoints"
     }
     puts "SDC $check: $count unconstrained endpoints"
