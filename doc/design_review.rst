@@ -46,17 +46,30 @@ Section numbers in the Fix column are those of the specification.
      - Cuts are placed by delay. Operand select, fill mask and Booth
        recoding share the SRAM read cycle, estimates hold by enable, and
        the kernels' sum shares the subtract cycle (12.2).
-     - ``make check-balance`` on placed timing: every stage has logic,
-       but the carry-save stages keep up to 186 ps and the spread is
-       190.4 ps (run 5, open item ``stage_balance``)
+     - ``scripts/check_balance.py`` on run 9's final database with its
+       SPEF: spread 120.4 ps against 133 ps, from ``square 1`` at
+       135.7 ps to ``subtract`` at 15.3 ps. Not covered: placed timing,
+       where run 9's placement still spreads 190.4 ps (``square 1`` at
+       185.7 ps, ``subtract`` at −4.7 ps), since the carry-save stages
+       keep their slack until the ECO stage's power recovery. The
+       ``history read`` figure rests on the SRAMs' typical-only timing
+       views and is an estimate
    * - R3
      - The regressor delay lines had no reset, so after a reset in
        traffic the first snapshot mixes new and old samples, and the
        four-state simulation shows unknown estimates.
      - serious
      - Reset clears the regressor delay lines (3.2, 4.5).
-     - ``reset`` run, phases ``in_update`` and ``back_to_back``. The
-       four-state reset simulation is not yet covered
+     - ``reset`` run, phases ``in_update`` and ``back_to_back``, with
+       the first update compared with the model. The four-state reset
+       simulation passes on run 9's synthesized netlist, and every
+       valid word before the first tracker commit is known. The gate-level
+       runs of run 9's sign-off repeat every bench run on both netlists
+       from three random starts and from all ones. Not covered: the
+       four-state run judges only the control outputs, and 19 of its 90
+       valid words, all after the first commit, carry unknown data bits,
+       which four-state pessimism in the tracker also gives. It cannot
+       show that the first update is free of old samples
    * - R4
      - Reset clears the slot tokens, which close the clock gates, so
        registers behind them (NCO phases, tracker state) see no edge
@@ -65,7 +78,13 @@ Section numbers in the Fix column are those of the specification.
      - Each clock gate is open while its local reset is asserted. The
        minimum reset length is 16 cycles (3.1, 3.2).
      - ``reset`` run from a random start state, phases ``first_edge``
-       and ``back_to_back``. Gate-level runs are not yet covered
+       and ``back_to_back``, repeated by the gate-level runs of run 9's
+       sign-off on both netlists from three random starts and from all
+       ones. In the four-state reset simulation of run 9's netlist every
+       valid word before the first tracker commit is known. Not covered:
+       the gate-level runs have no cell delays, and the four-state run
+       does not judge the tracker state, since the data words after that
+       commit carry unknown bits (R3)
    * - R5
      - The tracker read its settings live, so a P0 write during an
        initialization or a Q write during an update gives one matrix two
@@ -217,8 +236,10 @@ Section numbers in the Fix column are those of the specification.
 2 Surviving mutants
 ===================
 
-The sign-off draw of 30 mutants over all modules catches 26 (bar 26), and
-the draw of 20 in control logic catches 17 (bar 14). The tracker run's
+In run 9's sign-off the draw of 30 mutants over all modules catches 26
+(bar 26), and the draw of 20 in control logic catches 17 (bar 14). The
+function checks of the sign-off, run again on the same sources, gave the
+same figures. The tracker run's
 phases ``negative_tie`` and ``alpha_floor`` were added for survivors 28
 (a negative tie in the tracker's rounding, which must round away from
 zero to C = −162) and 95 (alpha below its floor of 2^35). The survivors
@@ -262,4 +283,19 @@ them. The design was not changed for any of them.
      - It needs 16,384 abandoned snapshots, far beyond the bench's time.
    * - 110
      - ``lift_load`` inverted on byte 3 of the lifted real residual
-     - Not analysed.
+     - The mutant is equivalent at the ports. In each update the lifted
+       residual is read only by the coefficient operations at the end of
+       the recursion, well after the update's one ``lift_load`` at the
+       reciprocal seed, and neither input of the byte changes in between.
+       The residual is captured on the edge that starts the update, and no
+       capture falls inside an update, because the next snapshot waits
+       for the commit at least 64 frames (256 cycles) later while the
+       recursion takes at most 192 cycles. The lift is loaded only with
+       the seed. The mutated byte is loaded on every engine edge but the
+       ``lift_load`` edge, so at every read it holds the value that the
+       design loads. It differs only in the cycle after ``lift_load`` and
+       from the next update's start to its seed, when nothing reads it. A
+       mutated copy of the RTL, simulated over the eleven bench runs
+       beside a copy of the true byte, found the two equal at all 1,974
+       reads after reset, 48 of them with byte 3 other than sign bits.
+       Sign-off's proof of the mutant did not finish.
