@@ -22,8 +22,9 @@ LIBRARY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: all synth floorplan pdn global place cts route eco final gds image checks ci signoff FORCE \
         check-floorplan check-fanout check-balance check-slvt check-scan check-reset eco views pins eco-history clock-slews clock-slews-cts \
-        signoff-function signoff-early signoff-steps flow-check-global flow-check-place
-all: gds views image
+        signoff-function signoff-early signoff-steps flow-check-global flow-check-place \
+        eco-rtl eco-synth eco-fanout signoff-eco-bench release release-1.0 release-1.1
+all: gds eco-fanout views image
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -234,7 +235,7 @@ gds: $(BUILD)/6_final.gds
 # ---------------------------------------------------------------------------
 # Each timing model is written in a session with its own corner alone.
 
-$(BUILD)/views.sum: $(BUILD)/6_final.odb flow/views.tcl $(LOADER) FORCE
+$(BUILD)/views.sum: $(BUILD)/7_fanout.odb $(BUILD)/7_fanout.spef flow/views.tcl flow/icg_liberty.tcl $(LOADER) constraints/shift.sdc FORCE
 	$(stamp)
 
 $(BUILD)/views/pimc.lef: $(BUILD)/views.sum
@@ -254,11 +255,83 @@ views: $(BUILD)/views/pimc.lef $(BUILD)/views/pimc_SS.lib $(BUILD)/views/pimc_FF
 	@tail -1 $(LOGS)/views_check_abstract.log
 	$(call run,env VIEW_CHECK=func $(PINNED) $(OPENROAD) flow/views_check.tcl,views_check_func)
 	@tail -1 $(LOGS)/views_check_func.log
-	$(call run,env VIEW_CHECK=shift $(OPENROAD) flow/views_check.tcl,views_check_shift)
+	$(call run,env VIEW_CHECK=shift $(PINNED) $(OPENROAD) flow/views_check.tcl,views_check_shift)
 	@tail -1 $(LOGS)/views_check_shift.log
 
-pins: $(BUILD)/6_final.odb scripts/pin_table.py
+pins: $(BUILD)/7_fanout.odb scripts/pin_table.py
 	$(ODB_PY) scripts/pin_table.py $< doc/pins.rst "$(RUN)"
+
+# ---------------------------------------------------------------------------
+# Release 1.1 RTL and synthesis
+# ---------------------------------------------------------------------------
+# The fanout patch is applied to a copy of the RTL, so the release 1.0
+# stages keep reading rtl/ as frozen. The copy's design file names the
+# patched history unit and keeps every other entry.
+
+ECO := $(BUILD)/eco
+
+$(ECO)/rtl.sum: $(RTL) design.json eco/history_half_word.patch FORCE
+	$(stamp)
+
+$(ECO)/design.json: $(ECO)/rtl.sum
+	@rm -rf $(ECO)/rtl
+	@mkdir -p $(ECO)/rtl
+	cp $(RTL) $(ECO)/rtl/
+	patch -s -N $(ECO)/rtl/pimc_history.sv eco/history_half_word.patch
+	python3 -c 'import json, sys; design = json.load(open("design.json")); files = design["files"]; files[files.index("rtl/pimc_history.sv")] = sys.argv[1]; open(sys.argv[2], "w").write(json.dumps(design, indent=2) + "\n")' $(ECO)/rtl/pimc_history.sv $@
+
+eco-rtl: $(ECO)/design.json
+
+# The synthesis script reads design.json and flow/ from its working folder.
+# It runs unchanged in a work tree that holds the frozen file list with the
+# patched copy of rtl/ behind it, and writes into $(ECO).
+$(ECO)/synth.sum: $(ECO)/rtl.sum flow/synth.tcl flow/config.tcl FORCE
+	$(stamp)
+
+$(ECO)/1_synth.v: $(ECO)/synth.sum | $(ECO)/design.json $(BUILD)/lib/unpacked
+	@mkdir -p $(ECO)/work $(ECO)/reports
+	@ln -sfn $(abspath $(BUILD)/lib) $(ECO)/lib
+	@ln -sfn $(CURDIR)/flow $(ECO)/work/flow
+	@ln -sfn ../rtl $(ECO)/work/rtl
+	@cp design.json $(ECO)/work/design.json
+	$(call run,env -C $(ECO)/work BUILD=$(abspath $(ECO)) $(YOSYS) -c flow/synth.tcl,1_synth_eco)
+
+$(ECO)/netlist.sum: $(ECO)/1_synth.v flow/netlist.tcl $(LOADER) FORCE
+	$(stamp)
+
+$(ECO)/1_synth.odb: $(ECO)/netlist.sum
+	$(call run,env -C $(ECO)/work BUILD=$(abspath $(ECO)) $(OPENROAD) flow/netlist.tcl,1_netlist_eco)
+
+eco-synth: $(ECO)/1_synth.odb
+
+# ---------------------------------------------------------------------------
+# Release 1.1 ECO on the routed block
+# ---------------------------------------------------------------------------
+# The flag copies are added to the release 1.0 database, placed beside their
+# loads and routed, and the result is timed at SS, TT and FF in both modes.
+# The GDS is streamed only from a result without violations.
+
+$(BUILD)/fanout.sum: $(BUILD)/6_final.odb $(ECO)/1_synth.v flow/eco_fanout.py flow/eco_fanout.tcl $(LOADER) FORCE
+	$(stamp)
+
+$(BUILD)/7_fanout.odb: $(BUILD)/fanout.sum
+	$(call run,$(PINNED) $(ODB_PY) flow/eco_fanout.py $(BUILD)/6_final.odb $(ECO)/1_synth.v,7_fanout)
+
+$(BUILD)/fanout_check.sum: $(BUILD)/7_fanout.odb flow/eco_fanout_check.tcl flow/icg_liberty.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	$(stamp)
+
+$(BUILD)/7_fanout.passed: $(BUILD)/fanout_check.sum
+	$(call run,env STAGE_MODE=func STAGE_ODB=$(BUILD)/7_fanout.odb STAGE_SPEF=$(BUILD)/7_fanout.spef STAGE_REPORT=$(BUILD)/reports/7_fanout_func.rpt $(PINNED) $(OPENROAD) flow/eco_fanout_check.tcl,7_fanout_func)
+	$(call run,env STAGE_MODE=shift STAGE_ODB=$(BUILD)/7_fanout.odb STAGE_SPEF=$(BUILD)/7_fanout.spef STAGE_REPORT=$(BUILD)/reports/7_fanout_shift.rpt $(PINNED) $(OPENROAD) flow/eco_fanout_check.tcl,7_fanout_shift)
+	@touch $@
+
+$(BUILD)/gds_fanout.sum: $(BUILD)/7_fanout.passed flow/gds.py FORCE
+	$(stamp)
+
+$(BUILD)/7_fanout.gds: $(BUILD)/gds_fanout.sum
+	$(call run,$(PYTHON_EXE) flow/gds.py $(BUILD)/7_fanout.def $@,7_fanout_gds)
+
+eco-fanout: $(BUILD)/7_fanout.gds
 
 # ---------------------------------------------------------------------------
 # Flow checks
@@ -301,13 +374,10 @@ check-reset: $(BUILD)/1_synth.v
 checks: check-floorplan check-fanout check-balance check-slvt check-scan check-reset
 
 # The history flags copied per half word for the fanout limit, kept as a
-# patch on the frozen RTL and proven equivalent on a patched copy. It was
-# placed and routed globally in run 10 but is not in the routed block.
-eco-history:
-	@mkdir -p $(BUILD)/eco
-	cp rtl/pimc_history.sv $(BUILD)/eco/pimc_history.sv
-	patch -s $(BUILD)/eco/pimc_history.sv eco/history_half_word.patch
-	env REVISED=$(BUILD)/eco/pimc_history.sv $(YOSYS) -q -c scripts/equiv_history.tcl
+# patch on the frozen RTL and proven equivalent on the patched copy of
+# release 1.1.
+eco-history: $(ECO)/design.json
+	env REVISED=$(ECO)/rtl/pimc_history.sv $(YOSYS) -q -c scripts/equiv_history.tcl
 
 # Clock-tree slews at SS, TT and FF in both modes, after the tree on the
 # placement estimate and on the final extraction. Reports only: the limit
@@ -330,13 +400,16 @@ signoff-function:
 signoff-early: $(BUILD)/4_place.odb
 	signoff run signoff/pimc.toml --early $<
 
-# The whole sign-off of the routed block, recorded, then the project's own
-# checks. Every step runs, and the target fails if any of them failed.
-# SIGNOFF_ARGS takes --release for a release run.
+# The release 1.1 configuration finds its files under the build folder
+# given to make.
+signoff-eco-bench: $(ECO)/design.json
+	signoff run signoff/pimc_eco.toml --only lock,design,bench -D build=$(BUILD)
 
-SIGNOFF_ARGS ?=
+# Both sign-offs, recorded, each followed by the project's own checks on
+# its database. Every step runs, and the target fails if any of them failed.
+
 SIGNOFF_STEPS := \
-	"signoff run signoff/pimc.toml --record -j 8 $(SIGNOFF_ARGS)" \
+	"signoff run signoff/pimc.toml --record -j 8" \
 	"env STAGE_ODB=$(BUILD)/6_final.odb STAGE_SPEF=$(BUILD)/6_final.spef $(OPENROAD) scripts/clock_slews.tcl" \
 	"$(ODB_PY) scripts/check_fanout.py $(BUILD)/1_synth.odb" \
 	"$(ODB_PY) scripts/check_fanout.py $(BUILD)/6_final.odb" \
@@ -344,7 +417,23 @@ SIGNOFF_STEPS := \
 	"$(ODB_PY) scripts/check_slvt.py $(BUILD)/6_final.odb" \
 	"$(ODB_PY) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb" \
 	"$(ODB_PY) scripts/scan_shift.py $(BUILD)/6_final.odb --work $(BUILD)/scan_final" \
-	"python3 scripts/reset_x.py $(BUILD)/1_synth.v $(BUILD)/reset_x"
+	"python3 scripts/reset_x.py $(BUILD)/1_synth.v $(BUILD)/reset_x" \
+	"signoff run signoff/pimc_eco.toml --record -j 8 -D build=$(BUILD)" \
+	"env STAGE_ODB=$(BUILD)/7_fanout.odb STAGE_SPEF=$(BUILD)/7_fanout.spef $(OPENROAD) scripts/clock_slews.tcl" \
+	"$(ODB_PY) scripts/check_fanout.py $(ECO)/1_synth.odb" \
+	"$(ODB_PY) scripts/check_fanout.py $(BUILD)/7_fanout.odb" \
+	"$(ODB_PY) scripts/check_balance.py $(BUILD)/7_fanout.odb $(BUILD)/7_fanout.spef" \
+	"$(ODB_PY) scripts/check_slvt.py $(BUILD)/7_fanout.odb" \
+	"$(ODB_PY) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/7_fanout.odb" \
+	"$(ODB_PY) scripts/scan_shift.py $(BUILD)/7_fanout.odb --work $(BUILD)/scan_eco" \
+	"python3 scripts/reset_x.py $(ECO)/1_synth.v $(ECO)/reset_x"
+
+# Release 1.0 keeps its four history registers at 36 loads, the miss that
+# release 1.1 fixes. Its fanout checks still run and print, and are counted
+# as known misses of that release.
+KNOWN_MISSES := \
+	"$(ODB_PY) scripts/check_fanout.py $(BUILD)/1_synth.odb" \
+	"$(ODB_PY) scripts/check_fanout.py $(BUILD)/6_final.odb"
 
 # make signoff rebuilds in two phases, each in its own make: first the
 # release 1.0 database and GDS, then the release 1.1 ECO on it and both
@@ -354,25 +443,47 @@ signoff:
 	$(MAKE) --no-print-directory gds && $(MAKE) --no-print-directory signoff-steps; rc=$$?; \
 	echo "make signoff took $$(( $$(date +%s) - start )) s"; exit $$rc
 
-signoff-steps: $(BUILD)/6_final.gds
-	@failed=0; start=$$(date +%s); \
+signoff-steps: $(BUILD)/6_final.gds $(BUILD)/7_fanout.gds $(ECO)/1_synth.odb
+	@passed=0; failed=0; known=0; results=""; start=$$(date +%s); \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
-	    $$step || { failed=$$((failed + 1)); echo "=== failed: $$step"; }; \
+	    if $$step; then result=passed; passed=$$((passed + 1)); \
+	    else \
+	        result=FAILED; \
+	        for miss in $(KNOWN_MISSES); do [ "$$miss" = "$$step" ] && result="known miss"; done; \
+	        if [ "$$result" = FAILED ]; then failed=$$((failed + 1)); else known=$$((known + 1)); fi; \
+	    fi; \
+	    echo "=== $$result: $$step"; \
+	    results="$$results$$result  $$step\n"; \
 	done; \
-	echo "sign-off and project checks took $$(( $$(date +%s) - start )) s, $$failed failed"; \
+	printf '%b' "$$results"; \
+	echo "sign-off and project checks took $$(( $$(date +%s) - start )) s, $$passed passed, $$known known misses, $$failed failed"; \
 	test $$failed -eq 0
+
+# Release runs judge the release bars against the committed records and
+# write nothing. Release 1.1 runs even when release 1.0 fails.
+release-1.0: $(BUILD)/6_final.gds
+	signoff run signoff/pimc.toml --release -j 8
+
+release-1.1: $(BUILD)/7_fanout.gds $(ECO)/1_synth.v
+	signoff run signoff/pimc_eco.toml --release -j 8 -D build=$(BUILD)
+
+release:
+	@$(MAKE) --no-print-directory release-1.0; first=$$?; \
+	$(MAKE) --no-print-directory release-1.1; second=$$?; \
+	test $$first -eq 0 && test $$second -eq 0
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-# The testbench, the flow through placement with its own checks after
-# global and detailed placement, the early sign-off of the placed database,
-# the floorplan and scan check, the scan shift simulation through every
-# chain and the four-state reset simulation. The keep-outs are judged only
-# once the cells are legalized.
+# The testbench on the frozen RTL and on the patched copy of release 1.1,
+# the flow through placement with its own checks after global and detailed
+# placement, the early sign-off of the placed database, the floorplan and
+# scan check, the scan shift simulation through every chain and the
+# four-state reset simulation. The keep-outs are judged only once the cells
+# are legalized.
 
-CI_STEPS := signoff-function flow-check-global flow-check-place signoff-early check-floorplan check-scan check-reset
+CI_STEPS := signoff-function signoff-eco-bench flow-check-global flow-check-place signoff-early check-floorplan check-scan check-reset
 
 ci:
 	@passed=0; failed=0; start=$$(date +%s); \

@@ -1,0 +1,307 @@
+# ===========================================================================
+# eco_fanout.py : history flag copies per half word, routed block
+# ===========================================================================
+
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+start_odb, netlist = sys.argv[1:3]
+build = os.environ.get("BUILD", "build/pimc")
+
+FLAGS    = ("live0", "live1", "pending0", "pending1")
+HALVES   = 4
+REPEATER = re.compile(r"(BUF|HB|INV)\w*_ASAP7")
+HOLD_BIT = re.compile(r"^u_history/hold_(a|b)\\?\[(\d+)\\?\]\$")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|fakeram)")
+
+tech = Tech()
+design = Design(tech)
+
+
+def tcl(command):
+    result = design.evalTclString(command)
+    return result
+
+
+def fail(message):
+    sys.exit(f"eco_fanout: {message}")
+
+
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+# ---------------------------------------------------------------------------
+# Release database
+# ---------------------------------------------------------------------------
+
+tcl("set ::clock_tree_built 1")
+tcl("source flow/load.tcl")
+tcl(f"load_stage {start_odb}")
+block = design.getBlock()
+db = block.getDataBase()
+
+# A cell keeps its wires when it stays where it was with the same layout
+def layout_key(inst):
+    return (inst.getMaster().getName(), *inst.getLocation(), inst.getOrient())
+
+
+before_cells = {inst.getName(): layout_key(inst) for inst in block.getInsts()}
+
+# The copies' names follow the synthesized netlist of the patched RTL, so
+# that equivalence pairs each register with its copy by name.
+text = open(netlist).read()
+copy_names = {}
+for half, flag, suffix in re.findall(r"\\g_half\[(\d+)\]\.(\w+?)_copy(\$\S*)\s", text):
+    copy_names[(flag, int(half))] = f"u_history/g_half\\[{half}\\].{flag}_copy{suffix}"
+missing = [(flag, half) for flag in FLAGS for half in range(HALVES) if (flag, half) not in copy_names]
+if missing:
+    fail(f"{netlist} has no copy register for {missing}")
+
+originals = {}
+for flag in FLAGS:
+    found = [inst for inst in block.getInsts() if inst.getName().startswith(f"u_history/{flag}$")]
+    if len(found) != 1:
+        fail(f"expected one register u_history/{flag}, found {len(found)}")
+    originals[flag] = found[0]
+
+# ---------------------------------------------------------------------------
+# Loads by half word
+# ---------------------------------------------------------------------------
+# The loads of a flag are traced through buffers and inverters. A load
+# belongs to a half word when every bit of the history read that it reaches
+# (through the hold registers of ports a and b) lies in that half word.
+# Loads shared by several half words, and those of the SRAM enables and the
+# hold gate, stay on the original register.
+
+def leaves(net, parity=0, path=()):
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if REPEATER.match(inst.getMaster().getName()):
+            turn = 1 if inst.getMaster().getName().startswith("INV") else 0
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    yield from leaves(output.getNet(), parity ^ turn, path + (iterm,))
+        else:
+            yield iterm, parity, path
+
+
+def half_words(inst):
+    halves = set()
+    seen = set()
+    pending = [inst]
+    while pending:
+        current = pending.pop()
+        if current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        for output in current.getITerms():
+            if not output.isOutputSignal() or output.getNet() is None:
+                continue
+            for iterm in output.getNet().getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                load = iterm.getInst()
+                if SEQUENTIAL.match(load.getMaster().getName()):
+                    match = HOLD_BIT.match(load.getName())
+                    if match:
+                        port, bit = match.group(1), int(match.group(2))
+                        halves.add(bit // 16 + (2 if port == "b" else 0))
+                else:
+                    pending.append(load)
+    return halves
+
+
+plan = {}
+repeaters = set()
+for flag, original in originals.items():
+    qn = original.findITerm("QN").getNet()
+    scan_items = []
+    moves = {half: [] for half in range(HALVES)}
+    kept = 0
+    if qn.getBTerms():
+        fail(f"{flag} drives a port")
+    for leaf, parity, path in leaves(qn):
+        if leaf.getMTerm().getName() != "SI":
+            continue
+        item = leaf
+        for step in path:
+            outputs = [o.getNet() for o in step.getInst().getITerms() if o.isOutputSignal() and o.getNet()]
+            if all(load.getMTerm().getName() == "SI" for net in outputs for load, _, _ in leaves(net)):
+                item = step
+                break
+        scan_items.append(item)
+    for leaf, parity, path in leaves(qn):
+        if leaf.getMTerm().getName() == "SI":
+            continue
+        halves = half_words(leaf.getInst())
+        if len(halves) == 1:
+            moves[halves.pop()].append((leaf, parity))
+            repeaters.update(step.getInst().getName() for step in path)
+        else:
+            kept += 1
+    plan[flag] = (scan_items, moves, kept)
+    print(f"{flag}: {sum(len(m) for m in moves.values())} loads to copies "
+          f"{[len(moves[h]) for h in range(HALVES)]}, {kept} kept, {len(scan_items)} scan items")
+
+# ---------------------------------------------------------------------------
+# Copies
+# ---------------------------------------------------------------------------
+# Each copy is the original's scan cell on the original's clock, data and
+# scan-enable nets. Loads that saw the flag inverted take the copy's QN
+# directly, the others an inverter beside the copy. An incremental global
+# route is open during the edits, so that every touched net is routed again.
+
+tcl("global_route -start_incremental")
+
+changed_nets = set()
+removed = []
+added = []
+
+
+def connect(iterm, net):
+    old = iterm.getNet()
+    if old is not None:
+        changed_nets.add(old.getName())
+        iterm.disconnect()
+    iterm.connect(net)
+    changed_nets.add(net.getName())
+
+
+def new_net(name):
+    net = odb.dbNet_create(block, name)
+    if net is None:
+        fail(f"net {name} exists")
+    net.setSigType("SIGNAL")
+    return net
+
+
+def inverter_master(loads):
+    size = 1 if loads <= 4 else 2 if loads <= 10 else 3
+    return db.findMaster(f"INVx{size}_ASAP7_75t_R")
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+targets = {}
+for flag, original in originals.items():
+    scan_items, moves, kept = plan[flag]
+    previous = original.findITerm("QN").getNet()
+    for half in range(HALVES):
+        name = copy_names[(flag, half)]
+        copy = odb.dbInst_create(block, original.getMaster(), name)
+        added.append(copy)
+        for pin in ("CLK", "D", "SE"):
+            connect(copy.findITerm(pin), original.findITerm(pin).getNet())
+        connect(copy.findITerm("SI"), previous)
+        inverted = new_net(f"u_history/g_half\\[{half}\\].{flag}_copy_n")
+        connect(copy.findITerm("QN"), inverted)
+        previous = inverted
+
+        direct = [leaf for leaf, parity in moves[half] if parity == 1]
+        through = [leaf for leaf, parity in moves[half] if parity == 0]
+        for leaf in direct:
+            connect(leaf, inverted)
+        if through:
+            inverter = odb.dbInst_create(block, inverter_master(len(through)),
+                                         f"u_history/g_half\\[{half}\\].{flag}_copy_inv")
+            added.append(inverter)
+            connect(inverter.findITerm("A"), inverted)
+            true = new_net(f"u_history/g_half\\[{half}\\].{flag}_copy")
+            connect(inverter.findITerm("Y"), true)
+            for leaf in through:
+                connect(leaf, true)
+
+        loads = [leaf.getInst() for leaf, _ in moves[half]]
+        points = [centre(inst) for inst in loads] or [centre(original)]
+        targets[name] = (sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
+        print(f"{name}: {len(loads)} loads, {len(direct)} on QN, target {targets[name]}")
+
+    # The scan chain runs on through the copies to the original's successor
+    for item in scan_items:
+        connect(item, previous)
+
+# ---------------------------------------------------------------------------
+# Repeaters left without loads
+# ---------------------------------------------------------------------------
+
+def unloaded(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and iterm.getNet() is not None:
+            net = iterm.getNet()
+            if any(load.getIoType() == "INPUT" for load in net.getITerms()) or net.getBTerms():
+                return False
+    return True
+
+
+sweeping = True
+while sweeping:
+    sweeping = False
+    for name in sorted(repeaters - set(removed)):
+        inst = block.findInst(name)
+        if unloaded(inst):
+            nets = [iterm.getNet() for iterm in inst.getITerms() if iterm.getNet() is not None and not iterm.getNet().isSpecial()]
+            print(f"removed unloaded {inst.getMaster().getName()} {inst.getName()}")
+            removed.append(inst.getName())
+            for net in nets:
+                changed_nets.add(net.getName())
+            odb.dbInst_destroy(inst)
+            for net in nets:
+                if not net.getITerms() and not net.getBTerms():
+                    changed_nets.discard(net.getName())
+                    odb.dbNet_destroy(net)
+            sweeping = True
+
+# ---------------------------------------------------------------------------
+# Placement of the new cells
+# ---------------------------------------------------------------------------
+# Each copy and its inverter start at the centroid of their loads, and the
+# legalizer then moves only them, with every other cell locked.
+
+for inst in added:
+    base = inst.getName().removesuffix("_inv")
+    match = [target for name, target in targets.items() if name.startswith(base)]
+    x, y = match[0]
+    inst.setOrigin(x, y)
+    inst.setPlacementStatus("PLACED")
+
+tcl("remove_fillers")
+locked = []
+added_names = {inst.getName() for inst in added}
+for inst in block.getInsts():
+    if inst.getName() not in added_names and inst.getPlacementStatus() == "PLACED":
+        inst.setPlacementStatus("LOCKED")
+        locked.append(inst)
+tcl("detailed_placement")
+for inst in locked:
+    inst.setPlacementStatus("PLACED")
+for inst in added:
+    x, y = inst.getLocation()
+    print(f"placed {inst.getName()} at {x / 1000:.3f} {y / 1000:.3f}")
+
+moved = [inst.getName() for inst in block.getInsts()
+         if inst.getName() in before_cells and layout_key(inst) != before_cells[inst.getName()]
+         and not inst.getName().startswith("FILLER_")]
+if moved:
+    fail(f"{len(moved)} cells of the release moved, e.g. {moved[:5]}")
+
+tcl("global_connect")
+with open(f"{build}/7_fanout_changes.txt", "w") as out:
+    for inst in added:
+        out.write(f"added {inst.getName()} {inst.getMaster().getName()}\n")
+    for name in removed:
+        out.write(f"removed {name}\n")
+    for name in sorted(changed_nets):
+        out.write(f"net {name}\n")
+print(f"cells added: {len(added)}, repeaters removed: {len(removed)}, nets changed: {len(changed_nets)}")
+
+tcl("source flow/eco_fanout.tcl")
