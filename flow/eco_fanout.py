@@ -154,8 +154,9 @@ for flag, original in originals.items():
 # Copies
 # ---------------------------------------------------------------------------
 # Each copy is the original's scan cell on the original's clock, data and
-# scan-enable nets. Loads that saw the flag inverted take the copy's QN
-# directly, the others an inverter beside the copy. An incremental global
+# scan-enable nets. Loads that saw the original's QN through an even number
+# of inverters take the copy's QN directly, the others an inverter beside
+# the copy. An incremental global
 # route is open during the edits, so that every touched net is routed again.
 
 tcl("global_route -start_incremental")
@@ -187,6 +188,11 @@ def inverter_master(loads):
     return db.findMaster(f"INVx{size}_ASAP7_75t_R")
 
 
+def buffer_master(loads):
+    size = 2 if loads <= 10 else 4
+    return db.findMaster(f"BUFx{size}_ASAP7_75t_R")
+
+
 def centre(inst):
     box = inst.getBBox()
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
@@ -207,10 +213,21 @@ for flag, original in originals.items():
         connect(copy.findITerm("QN"), inverted)
         previous = inverted
 
-        direct = [leaf for leaf, parity in moves[half] if parity == 1]
-        through = [leaf for leaf, parity in moves[half] if parity == 0]
-        for leaf in direct:
-            connect(leaf, inverted)
+        direct = [leaf for leaf, parity in moves[half] if parity == 0]
+        through = [leaf for leaf, parity in moves[half] if parity == 1]
+        # The copy's x1 output drives at most a few loads itself
+        if len(direct) > 4:
+            buffer = odb.dbInst_create(block, buffer_master(len(direct)),
+                                       f"u_history/g_half\\[{half}\\].{flag}_copy_buf")
+            added.append(buffer)
+            connect(buffer.findITerm("A"), inverted)
+            buffered = new_net(f"u_history/g_half\\[{half}\\].{flag}_copy_b")
+            connect(buffer.findITerm("Y"), buffered)
+            for leaf in direct:
+                connect(leaf, buffered)
+        else:
+            for leaf in direct:
+                connect(leaf, inverted)
         if through:
             inverter = odb.dbInst_create(block, inverter_master(len(through)),
                                          f"u_history/g_half\\[{half}\\].{flag}_copy_inv")
@@ -268,31 +285,55 @@ while sweeping:
 # legalizer then moves only them, with every other cell locked.
 
 for inst in added:
-    base = inst.getName().removesuffix("_inv")
+    base = inst.getName().removesuffix("_inv").removesuffix("_buf")
     match = [target for name, target in targets.items() if name.startswith(base)]
     x, y = match[0]
     inst.setOrigin(x, y)
     inst.setPlacementStatus("PLACED")
 
+def legalize_new_cells():
+    locked = []
+    for inst in block.getInsts():
+        if inst.getName() in before_cells and inst.getPlacementStatus() == "PLACED":
+            inst.setPlacementStatus("LOCKED")
+            locked.append(inst)
+    tcl("detailed_placement")
+    for inst in locked:
+        inst.setPlacementStatus("PLACED")
+
+
 tcl("remove_fillers")
-locked = []
-added_names = {inst.getName() for inst in added}
-for inst in block.getInsts():
-    if inst.getName() not in added_names and inst.getPlacementStatus() == "PLACED":
-        inst.setPlacementStatus("LOCKED")
-        locked.append(inst)
-tcl("detailed_placement")
-for inst in locked:
-    inst.setPlacementStatus("PLACED")
+legalize_new_cells()
 for inst in added:
     x, y = inst.getLocation()
     print(f"placed {inst.getName()} at {x / 1000:.3f} {y / 1000:.3f}")
+
+# ---------------------------------------------------------------------------
+# Hold on the new paths
+# ---------------------------------------------------------------------------
+# The release's parasitics are read for the nets that keep their wires, so
+# that only the new and changed paths, which have none yet, can show hold
+# misses. The shift paths into and out of the copies are timed with
+# scan_en free, as in the release's ECO stage.
+
+start_spef = start_odb.removesuffix(".odb") + ".spef"
+tcl(f"dict for {{corner name}} $corners {{ read_spef -corner $corner {start_spef} }}")
+print(tcl("report_worst_slack -max -digits 1"))
+print(tcl("report_worst_slack -min -digits 1"))
+tcl("unset_case_analysis [get_ports scan_en]")
+tcl("repair_timing -hold -hold_margin 3 -max_utilization 75")
+tcl("set_case_analysis 0 [get_ports scan_en]")
+legalize_new_cells()
+for inst in block.getInsts():
+    if inst.getName() not in before_cells and inst.getName() not in {cell.getName() for cell in added}:
+        added.append(inst)
+        print(f"hold buffer {inst.getName()} {inst.getMaster().getName()}")
 
 moved = [inst.getName() for inst in block.getInsts()
          if inst.getName() in before_cells and layout_key(inst) != before_cells[inst.getName()]
          and not inst.getName().startswith("FILLER_")]
 if moved:
-    fail(f"{len(moved)} cells of the release moved, e.g. {moved[:5]}")
+    fail(f"{len(moved)} cells of the release moved or were resized, e.g. {moved[:5]}")
 
 tcl("global_connect")
 with open(f"{build}/7_fanout_changes.txt", "w") as out:
@@ -300,6 +341,9 @@ with open(f"{build}/7_fanout_changes.txt", "w") as out:
         out.write(f"added {inst.getName()} {inst.getMaster().getName()}\n")
     for name in removed:
         out.write(f"removed {name}\n")
+    for net in block.getNets():
+        if not net.isSpecial() and net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1:
+            changed_nets.add(net.getName())
     for name in sorted(changed_nets):
         out.write(f"net {name}\n")
 print(f"cells added: {len(added)}, repeaters removed: {len(removed)}, nets changed: {len(changed_nets)}")

@@ -35,7 +35,12 @@ close $handle
 set routed_again 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
-    if {[$net getWire] ne "NULL" && ![dict exists $changed [$net getName]]} {
+    if {[dict exists $changed [$net getName]]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr routed_again
+    } elseif {[$net getWire] ne "NULL"} {
         $net clearGuides
     } else {
         incr routed_again
