@@ -23,7 +23,7 @@ LIBRARY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 .PHONY: all synth floorplan pdn global place cts route eco final gds image checks ci signoff FORCE \
         check-floorplan check-fanout check-balance check-slvt check-scan check-reset eco views pins eco-history clock-slews clock-slews-cts \
         signoff-function signoff-early signoff-steps flow-check-global flow-check-place \
-        eco-rtl eco-synth eco-fanout signoff-eco-bench release release-1.0 release-1.1
+        eco-rtl eco-synth eco-fanout fanout-check-func fanout-check-shift signoff-eco-bench release release-1.0 release-1.1
 all: gds eco-fanout views image
 
 # ---------------------------------------------------------------------------
@@ -320,10 +320,13 @@ $(BUILD)/7_fanout.odb: $(BUILD)/fanout.sum
 $(BUILD)/fanout_check.sum: $(BUILD)/7_fanout.odb flow/eco_fanout_check.tcl flow/icg_liberty.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(stamp)
 
+# The two modes are timed side by side, each in a session of its own
 $(BUILD)/7_fanout.passed: $(BUILD)/fanout_check.sum
-	$(call run,env STAGE_MODE=func STAGE_ODB=$(BUILD)/7_fanout.odb STAGE_SPEF=$(BUILD)/7_fanout.spef STAGE_REPORT=$(BUILD)/reports/7_fanout_func.rpt $(PINNED) $(OPENROAD) flow/eco_fanout_check.tcl,7_fanout_func)
-	$(call run,env STAGE_MODE=shift STAGE_ODB=$(BUILD)/7_fanout.odb STAGE_SPEF=$(BUILD)/7_fanout.spef STAGE_REPORT=$(BUILD)/reports/7_fanout_shift.rpt $(PINNED) $(OPENROAD) flow/eco_fanout_check.tcl,7_fanout_shift)
+	@$(MAKE) --no-print-directory -j 2 fanout-check-func fanout-check-shift
 	@touch $@
+
+fanout-check-func fanout-check-shift: fanout-check-%:
+	$(call run,env STAGE_MODE=$* STAGE_ODB=$(BUILD)/7_fanout.odb STAGE_SPEF=$(BUILD)/7_fanout.spef STAGE_REPORT=$(BUILD)/reports/7_fanout_$*.rpt $(PINNED) $(OPENROAD) flow/eco_fanout_check.tcl,7_fanout_$*)
 
 $(BUILD)/gds_fanout.sum: $(BUILD)/7_fanout.passed flow/gds.py FORCE
 	$(stamp)

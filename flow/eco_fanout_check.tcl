@@ -23,7 +23,7 @@ set clock_limit   60
 source $platform/liberty_suppressions.tcl
 source flow/icg_liberty.tcl
 foreach corner $check_corners {
-    set files($corner) [write_gate_libraries $corner $build/fanout_lib]
+    set files($corner) [write_gate_libraries $corner $build/fanout_lib/$mode]
     foreach file $files($corner) {
         read_liberty $file
     }
