@@ -142,8 +142,8 @@ $(BUILD)/layout_placed.png: $(BUILD)/4_place.odb flow/boxes.tcl flow/image.py
 	$(call run,env STAGE_ODB=$< STAGE_BOXES=$(BUILD)/4_place.boxes $(OPENROAD) flow/boxes.tcl,boxes)
 	$(call run,$(PYTHON_EXE) flow/image.py $(BUILD)/4_place.boxes $@,image)
 
-$(BUILD)/layout_routed.png: $(BUILD)/6_final.gds flow/gds_image.py
-	$(call run,$(PYTHON_EXE) flow/gds_image.py $< $(BUILD)/6_final.def $@,image_routed)
+$(BUILD)/layout_routed.png: $(BUILD)/7_fanout.gds flow/gds_image.py
+	$(call run,$(PYTHON_EXE) flow/gds_image.py $< $(BUILD)/7_fanout.def $@,image_routed)
 
 image: $(BUILD)/layout_placed.png $(BUILD)/layout_routed.png
 
@@ -314,8 +314,15 @@ eco-synth: $(ECO)/1_synth.odb
 $(BUILD)/fanout.sum: $(BUILD)/6_final.odb $(ECO)/1_synth.v flow/eco_fanout.py flow/eco_fanout.tcl $(LOADER) FORCE
 	$(stamp)
 
-$(BUILD)/7_fanout.odb: $(BUILD)/fanout.sum
-	$(call run,$(PINNED) $(ODB_PY) flow/eco_fanout.py $(BUILD)/6_final.odb $(ECO)/1_synth.v,7_fanout)
+$(BUILD)/7_1_routed.odb: $(BUILD)/fanout.sum
+	$(call run,$(PINNED) $(ODB_PY) flow/eco_fanout.py $(BUILD)/6_final.odb $(ECO)/1_synth.v,7_1_routed)
+
+$(BUILD)/fanout_vt.sum: $(BUILD)/7_1_routed.odb flow/eco_fanout_vt.tcl $(LOADER) FORCE
+	$(stamp)
+
+$(BUILD)/7_fanout.odb: $(BUILD)/fanout_vt.sum
+	$(call run,env ECO_VT_STEP=choose $(PINNED) $(OPENROAD) flow/eco_fanout_vt.tcl,7_2_choose)
+	$(call run,env ECO_VT_STEP=apply $(PINNED) $(OPENROAD) flow/eco_fanout_vt.tcl,7_2_apply)
 
 $(BUILD)/fanout_check.sum: $(BUILD)/7_fanout.odb flow/eco_fanout_check.tcl flow/icg_liberty.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(stamp)

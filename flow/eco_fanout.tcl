@@ -27,8 +27,8 @@ global_route -end_incremental
 set changed {}
 set handle [open $build/7_fanout_changes.txt]
 foreach line [split [read $handle] \n] {
-    if {[lindex $line 0] eq "net"} {
-        dict set changed [lindex $line 1] 1
+    if {[string match "net *" $line]} {
+        dict set changed [string range $line 4 end] 1
     }
 }
 close $handle
@@ -54,8 +54,7 @@ detailed_route \
     -verbose 1
 
 check_antennas
-write_db  $build/7_fanout.odb
-write_def $build/7_fanout.def
+write_db $build/7_1_routed.odb
 
 # ---------------------------------------------------------------------------
 # Extraction
@@ -63,4 +62,4 @@ write_def $build/7_fanout.def
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_fanout.spef
+write_spef $build/7_1_routed.spef

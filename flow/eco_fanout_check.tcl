@@ -136,6 +136,8 @@ puts $handle "database    $stage_odb"
 puts $handle "parasitics  $stage_spef"
 puts $handle [join $lines \n]
 close $handle
+report_checks -path_delay max -scenes ${mode}_SS -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay min -scenes ${mode}_FF -group_path_count 5 -digits 1 >> $report
 puts [join $lines \n]
 
 if {[llength $failures]} {
