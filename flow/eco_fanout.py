@@ -156,8 +156,8 @@ for flag, original in originals.items():
 # Each copy is the original's scan cell on the original's clock, data and
 # scan-enable nets. Loads that saw the original's QN through an even number
 # of inverters take the copy's QN directly, the others an inverter beside
-# the copy. An incremental global
-# route is open during the edits, so that every touched net is routed again.
+# the copy. An incremental global route is open during the edits, so that
+# every touched net is routed again.
 
 tcl("global_route -start_incremental")
 
