@@ -22,7 +22,7 @@ LIBRARY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: all synth floorplan pdn global place cts route eco final gds image checks ci signoff FORCE \
         check-floorplan check-fanout check-balance check-slvt check-scan check-reset eco views pins eco-history clock-slews clock-slews-cts \
-        signoff-function signoff-early signoff-steps flow-check-global flow-check-place \
+        signoff-function signoff-early signoff-release signoff-eco flow-check-global flow-check-place \
         eco-rtl eco-synth eco-fanout fanout-check-func fanout-check-shift signoff-eco-bench release release-1.0 release-1.1
 all: gds eco-fanout views image
 
@@ -418,7 +418,7 @@ signoff-eco-bench: $(ECO)/design.json
 # Both sign-offs, recorded, each followed by the project's own checks on
 # its database. Every step runs, and the target fails if any of them failed.
 
-SIGNOFF_STEPS := \
+RELEASE_STEPS := \
 	"signoff run signoff/pimc.toml --record -j 8" \
 	"env STAGE_ODB=$(BUILD)/6_final.odb STAGE_SPEF=$(BUILD)/6_final.spef $(OPENROAD) scripts/clock_slews.tcl" \
 	"$(ODB_PY) scripts/check_fanout.py $(BUILD)/1_synth.odb" \
@@ -427,9 +427,11 @@ SIGNOFF_STEPS := \
 	"$(ODB_PY) scripts/check_slvt.py $(BUILD)/6_final.odb" \
 	"$(ODB_PY) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb" \
 	"$(ODB_PY) scripts/scan_shift.py $(BUILD)/6_final.odb --work $(BUILD)/scan_final" \
-	"python3 scripts/reset_x.py $(BUILD)/1_synth.v $(BUILD)/reset_x" \
+	"python3 scripts/reset_x.py $(BUILD)/1_synth.v $(BUILD)/reset_x"
+
+ECO_STEPS := \
 	"signoff run signoff/pimc_eco.toml --record -j 8 -D build=$(BUILD)" \
-	"env STAGE_ODB=$(BUILD)/7_fanout.odb STAGE_SPEF=$(BUILD)/7_fanout.spef $(OPENROAD) scripts/clock_slews.tcl" \
+	"env STAGE_ODB=$(BUILD)/7_fanout.odb STAGE_SPEF=$(BUILD)/7_fanout.spef REPORTS=$(BUILD)/reports/eco $(OPENROAD) scripts/clock_slews.tcl" \
 	"$(ODB_PY) scripts/check_fanout.py $(ECO)/1_synth.odb" \
 	"$(ODB_PY) scripts/check_fanout.py $(BUILD)/7_fanout.odb" \
 	"$(ODB_PY) scripts/check_balance.py $(BUILD)/7_fanout.odb $(BUILD)/7_fanout.spef" \
@@ -445,17 +447,10 @@ KNOWN_MISSES := \
 	"$(ODB_PY) scripts/check_fanout.py $(BUILD)/1_synth.odb" \
 	"$(ODB_PY) scripts/check_fanout.py $(BUILD)/6_final.odb"
 
-# make signoff rebuilds in two phases, each in its own make: first the
-# release 1.0 database and GDS, then the release 1.1 ECO on it and both
-# sign-offs with the project's checks (signoff-steps). The whole is timed.
-signoff:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory gds && $(MAKE) --no-print-directory signoff-steps; rc=$$?; \
-	echo "make signoff took $$(( $$(date +%s) - start )) s"; exit $$rc
-
-signoff-steps: $(BUILD)/6_final.gds $(BUILD)/7_fanout.gds $(ECO)/1_synth.odb
+# Every step runs, and the list fails if one failed that is not a known miss
+define run_steps
 	@passed=0; failed=0; known=0; results=""; start=$$(date +%s); \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(1); do \
 	    echo "=== $$step"; \
 	    if $$step; then result=passed; passed=$$((passed + 1)); \
 	    else \
@@ -467,8 +462,23 @@ signoff-steps: $(BUILD)/6_final.gds $(BUILD)/7_fanout.gds $(ECO)/1_synth.odb
 	    results="$$results$$result  $$step\n"; \
 	done; \
 	printf '%b' "$$results"; \
-	echo "sign-off and project checks took $$(( $$(date +%s) - start )) s, $$passed passed, $$known known misses, $$failed failed"; \
+	echo "$(2): $$(( $$(date +%s) - start )) s, $$passed passed, $$known known misses, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+# make signoff rebuilds release 1.0 in one make, then in a second one runs
+# its sign-off beside the release 1.1 ECO and the ECO's sign-off. Each is
+# followed by the project's checks on its database. The whole is timed.
+signoff:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory gds && $(MAKE) --no-print-directory -j 2 signoff-release signoff-eco; rc=$$?; \
+	echo "make signoff took $$(( $$(date +%s) - start )) s"; exit $$rc
+
+signoff-release: $(BUILD)/6_final.gds
+	$(call run_steps,$(RELEASE_STEPS),release 1.0 sign-off and project checks)
+
+signoff-eco: $(BUILD)/7_fanout.gds $(ECO)/1_synth.odb
+	$(call run_steps,$(ECO_STEPS),release 1.1 sign-off and project checks)
 
 # Release runs judge the release bars against the committed records and
 # write nothing. Release 1.1 runs even when release 1.0 fails.

@@ -1,6 +1,6 @@
 --- a/rtl/pimc_history.sv
 +++ b/rtl/pimc_history.sv
-@@ -199,43 +199,73 @@
+@@ -199,43 +199,76 @@
    logic        match_b;
    logic        filled_a;
    logic        filled_b;
@@ -15,11 +15,6 @@
    logic        hold_clk;
    logic [31:0] hold_a;
    logic [31:0] hold_b;
-+  logic [63:0] sram0_words;
-+  logic [63:0] sram1_words;
-+  logic [63:0] buffer0_words;
-+  logic [63:0] buffer1_words;
-+  logic [63:0] hold_words;
 +  logic [63:0] read_words;
  
    assign match_a  = read_addr_a == buffer_addr;
@@ -47,11 +42,6 @@
 -              | ({32{use_buffer0_b}} & buffer_b0)
 -              | ({32{use_buffer1_b}} & buffer_b1)
 -              | ({{16{hold[3]}}, {16{hold[2]}}} & hold_b);
-+  assign sram0_words   = {word_b0, word_a0};
-+  assign sram1_words   = {word_b1, word_a1};
-+  assign buffer0_words = {buffer_b0, buffer_a0};
-+  assign buffer1_words = {buffer_b1, buffer_a1};
-+  assign hold_words    = {hold_b, hold_a};
 +
 +  // Every half word gets its own kept copy of the live and pending flags.
 +  // A single flag would gate all 64 read bits, far over the fanout limit.
@@ -90,11 +80,24 @@
 +    assign use_buffer0 = live0_copy & filled & pending0_copy & match;
 +    assign use_buffer1 = live1_copy & filled & pending1_copy & match;
 +
-+    assign read_words[16*g +: 16] = ({16{use_sram0}}   & sram0_words[16*g +: 16])
-+                                  | ({16{use_sram1}}   & sram1_words[16*g +: 16])
-+                                  | ({16{use_buffer0}} & buffer0_words[16*g +: 16])
-+                                  | ({16{use_buffer1}} & buffer1_words[16*g +: 16])
-+                                  | ({16{hold[g]}}     & hold_words[16*g +: 16]);
++    // The words are indexed in place, because a wire that joins the two
++    // ports would give the buffer and hold registers its name in synthesis.
++    localparam int Low = 16 * (g % 2);
++
++    if (g < 2) begin : g_port_a
++      assign read_words[16*g +: 16] = ({16{use_sram0}}   & word_a0[Low +: 16])
++                                    | ({16{use_sram1}}   & word_a1[Low +: 16])
++                                    | ({16{use_buffer0}} & buffer_a0[Low +: 16])
++                                    | ({16{use_buffer1}} & buffer_a1[Low +: 16])
++                                    | ({16{hold[g]}}     & hold_a[Low +: 16]);
++    end
++    else begin : g_port_b
++      assign read_words[16*g +: 16] = ({16{use_sram0}}   & word_b0[Low +: 16])
++                                    | ({16{use_sram1}}   & word_b1[Low +: 16])
++                                    | ({16{use_buffer0}} & buffer_b0[Low +: 16])
++                                    | ({16{use_buffer1}} & buffer_b1[Low +: 16])
++                                    | ({16{hold[g]}}     & hold_b[Low +: 16]);
++    end
 +  end
 +
 +  assign hr_a = read_words[31:0];

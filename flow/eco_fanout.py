@@ -118,8 +118,84 @@ def half_words(inst):
     return halves
 
 
+# The next state of a pending flag reads the flag itself. Its copy gets a
+# copy of the gates between the original's QN and D, fed back from its own
+# output, so that every copy holds the next-state function of the patch.
+# Buffers inside that loop are left out of the copy.
+
+def feedback_cone(original):
+    data = original.findITerm("D").getNet()
+    cone = set()
+    pending = [data]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            if SEQUENTIAL.match(inst.getMaster().getName()) or inst.getName() in cone:
+                continue
+            cone.add(inst.getName())
+            pending += [pin.getNet() for pin in inst.getITerms() if pin.isInputSignal() and pin.getNet()]
+
+    def origin(net):
+        parity = 0
+        while True:
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if len(drivers) != 1:
+                return ("net", net, 0)
+            inst = drivers[0].getInst()
+            if inst.getName() == original.getName():
+                return ("own", None, parity)
+            if inst.getName() not in cone:
+                return ("net", net, 0)
+            if not REPEATER.match(inst.getMaster().getName()):
+                return ("gate", inst.getName(), parity)
+            parity ^= inst.getMaster().getName().startswith("INV")
+            net = inst.findITerm("A").getNet()
+
+    gates = {}
+    for name in cone:
+        inst = block.findInst(name)
+        if REPEATER.match(inst.getMaster().getName()):
+            continue
+        sources = {pin.getMTerm().getName(): (*origin(pin.getNet()), pin.getNet())
+                   for pin in inst.getITerms() if pin.isInputSignal() and pin.getNet()}
+        gates[name] = sources
+    loop = set()
+    changed = True
+    while changed:
+        changed = False
+        for name, sources in gates.items():
+            if name not in loop and any(kind == "own" or (kind == "gate" and source in loop)
+                                        for kind, source, _, _ in sources.values()):
+                loop.add(name)
+                changed = True
+    if not loop:
+        return []
+    for name in loop:
+        for kind, source, parity, _ in gates[name].values():
+            if (kind == "own" or source in loop) and parity:
+                fail(f"{original.getName()}: inverted feedback into {name} is not handled")
+    order = []
+    while len(order) < len(loop):
+        for name in sorted(loop - set(order)):
+            if all(kind != "gate" or source not in loop or source in order
+                   for kind, source, _, _ in gates[name].values()):
+                order.append(name)
+    last = origin(data)
+    if last[0] != "gate" or last[1] != order[-1] or last[2]:
+        fail(f"{original.getName()}: D is not driven by the end of its feedback gates")
+    return [(name, block.findInst(name).getMaster(), gates[name]) for name in order]
+
+
 plan = {}
 repeaters = set()
+shared_start = []
 for flag, original in originals.items():
     qn = original.findITerm("QN").getNet()
     scan_items = []
@@ -144,11 +220,80 @@ for flag, original in originals.items():
         if len(halves) == 1:
             moves[halves.pop()].append((leaf, parity))
             repeaters.update(step.getInst().getName() for step in path)
+        elif halves:
+            shared_start.append(leaf.getInst())
+            repeaters.update(step.getInst().getName() for step in path)
         else:
             kept += 1
-    plan[flag] = (scan_items, moves, kept)
+    plan[flag] = (scan_items, moves, kept, feedback_cone(original))
     print(f"{flag}: {sum(len(m) for m in moves.values())} loads to copies "
-          f"{[len(moves[h]) for h in range(HALVES)]}, {kept} kept, {len(scan_items)} scan items")
+          f"{[len(moves[h]) for h in range(HALVES)]}, {kept} on the original, {len(scan_items)} scan items")
+
+# ---------------------------------------------------------------------------
+# Shared read selects
+# ---------------------------------------------------------------------------
+# Synthesis builds some selects once for all 32 bits of a port from the
+# flags. Each such gate, and each gate behind it that still serves several
+# half words, is built again for every half word from that half word's
+# copies, as the patch does, and its bit loads move to that build.
+
+def origin(net):
+    parity = 0
+    while True:
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return ("net", net, 0)
+        inst = drivers[0].getInst()
+        if inst.getName() in flag_of:
+            return ("flag", flag_of[inst.getName()], parity)
+        if inst.getName() in shared:
+            return ("gate", inst.getName(), parity)
+        if not REPEATER.match(inst.getMaster().getName()):
+            return ("net", net, 0)
+        parity ^= inst.getMaster().getName().startswith("INV")
+        net = inst.findITerm("A").getNet()
+
+
+flag_of = {original.getName(): flag for flag, original in originals.items()}
+shared = {}
+frontier = list(shared_start)
+while frontier:
+    gate = frontier.pop()
+    if gate.getName() in shared:
+        continue
+    shared[gate.getName()] = half_words(gate)
+    for output in gate.getITerms():
+        if output.isOutputSignal() and output.getNet() is not None:
+            for leaf, parity, path in leaves(output.getNet()):
+                repeaters.update(step.getInst().getName() for step in path)
+                if len(half_words(leaf.getInst())) > 1:
+                    frontier.append(leaf.getInst())
+
+clones = []
+for name in sorted(shared):
+    gate = block.findInst(name)
+    sources = {pin.getMTerm().getName(): (*origin(pin.getNet()), pin.getNet())
+               for pin in gate.getITerms() if pin.isInputSignal() and pin.getNet()}
+    output = [iterm.getNet() for iterm in gate.getITerms() if iterm.isOutputSignal()][0]
+    loads = {half: [] for half in shared[name]}
+    for leaf, parity, path in leaves(output):
+        halves = half_words(leaf.getInst())
+        if leaf.getInst().getName() in shared:
+            continue
+        if len(halves) != 1 or parity or halves.isdisjoint(shared[name]):
+            fail(f"{name}: load {leaf.getInst().getName()} cannot follow a half word")
+        loads[min(halves)].append(leaf)
+    for kind, source, parity, _ in sources.values():
+        if kind == "gate" and parity:
+            fail(f"{name}: inverted input from {source} is not handled")
+    clones.append((name, gate.getMaster(), sources, loads))
+order = []
+while len(order) < len(clones):
+    for entry in clones:
+        if entry not in order and all(kind != "gate" or source in [done[0] for done in order]
+                                      for kind, source, _, _ in entry[2].values()):
+            order.append(entry)
+print(f"shared selects built per half word: {', '.join(name for name, *_ in order)}")
 
 # ---------------------------------------------------------------------------
 # Copies
@@ -199,19 +344,38 @@ def centre(inst):
 
 
 targets = {}
+copy_nets = {}
 for flag, original in originals.items():
-    scan_items, moves, kept = plan[flag]
+    scan_items, moves, kept, cone = plan[flag]
     previous = original.findITerm("QN").getNet()
     for half in range(HALVES):
         name = copy_names[(flag, half)]
+        prefix = f"u_history/g_half\\[{half}\\].{flag}_copy"
         copy = odb.dbInst_create(block, original.getMaster(), name)
         added.append(copy)
-        for pin in ("CLK", "D", "SE"):
+        for pin in ("CLK", "SE"):
             connect(copy.findITerm(pin), original.findITerm(pin).getNet())
         connect(copy.findITerm("SI"), previous)
-        inverted = new_net(f"u_history/g_half\\[{half}\\].{flag}_copy_n")
+        inverted = new_net(f"{prefix}_n")
         connect(copy.findITerm("QN"), inverted)
+        copy_nets[(flag, half)] = {0: inverted}
         previous = inverted
+
+        outputs = {}
+        for index, (gate, master, sources) in enumerate(cone):
+            clone = odb.dbInst_create(block, master, f"{prefix}_next{index}")
+            added.append(clone)
+            for pin, (kind, source, _, net) in sources.items():
+                if kind == "own":
+                    net = inverted
+                elif source in outputs:
+                    net = outputs[source]
+                connect(clone.findITerm(pin), net)
+            outputs[gate] = new_net(f"{prefix}_next{index}_y")
+            output = [iterm for iterm in clone.getITerms() if iterm.isOutputSignal()][0]
+            connect(output, outputs[gate])
+        data = outputs[cone[-1][0]] if cone else original.findITerm("D").getNet()
+        connect(copy.findITerm("D"), data)
 
         direct = [leaf for leaf, parity in moves[half] if parity == 0]
         through = [leaf for leaf, parity in moves[half] if parity == 1]
@@ -235,6 +399,7 @@ for flag, original in originals.items():
             connect(inverter.findITerm("A"), inverted)
             true = new_net(f"u_history/g_half\\[{half}\\].{flag}_copy")
             connect(inverter.findITerm("Y"), true)
+            copy_nets[(flag, half)][1] = true
             for leaf in through:
                 connect(leaf, true)
 
@@ -246,6 +411,58 @@ for flag, original in originals.items():
     # The scan chain runs on through the copies to the original's successor
     for item in scan_items:
         connect(item, previous)
+
+# Shared selects, one build per half word
+
+def flag_net(flag, half, parity):
+    nets = copy_nets[(flag, half)]
+    if parity not in nets:
+        inverter = odb.dbInst_create(block, inverter_master(8),
+                                     f"u_history/g_half\\[{half}\\].{flag}_copy_inv")
+        added.append(inverter)
+        connect(inverter.findITerm("A"), nets[0])
+        nets[1] = new_net(f"u_history/g_half\\[{half}\\].{flag}_copy")
+        connect(inverter.findITerm("Y"), nets[1])
+    return nets[parity]
+
+
+# A build that drives the bits of a half word without the old buffer tree
+# takes the next drive strength of its cell
+def stronger(master, loads):
+    if loads <= 8:
+        return master
+    for weak, strong in (("x1_", "x2_"), ("x2_", "x4_")):
+        if weak in master.getName():
+            found = db.findMaster(master.getName().replace(weak, strong))
+            if found is not None:
+                return found
+    return master
+
+
+select_outputs = {}
+for index, (name, master, sources, loads) in enumerate(order):
+    for half, half_loads in loads.items():
+        clone = odb.dbInst_create(block, stronger(master, len(half_loads)),
+                                  f"u_history/g_half\\[{half}\\].read_select{index}")
+        added.append(clone)
+        for pin, (kind, source, parity, net) in sources.items():
+            if kind == "flag":
+                net = flag_net(source, half, parity)
+            elif kind == "gate":
+                net = select_outputs[(source, half)]
+            connect(clone.findITerm(pin), net)
+        output = new_net(f"u_history/g_half\\[{half}\\].read_select{index}_y")
+        connect([iterm for iterm in clone.getITerms() if iterm.isOutputSignal()][0], output)
+        select_outputs[(name, half)] = output
+        for leaf in half_loads:
+            connect(leaf, output)
+        points = [centre(leaf.getInst()) for leaf in half_loads]
+        if points:
+            targets[clone.getName()] = (sum(x for x, _ in points) // len(points),
+                                        sum(y for _, y in points) // len(points))
+        else:
+            targets[clone.getName()] = centre(block.findInst(name))
+repeaters.update(shared)
 
 # ---------------------------------------------------------------------------
 # Repeaters left without loads
@@ -285,9 +502,11 @@ while sweeping:
 # legalizer then moves only them, with every other cell locked.
 
 for inst in added:
-    base = inst.getName().removesuffix("_inv").removesuffix("_buf")
-    match = [target for name, target in targets.items() if name.startswith(base)]
-    x, y = match[0]
+    if inst.getName() in targets:
+        x, y = targets[inst.getName()]
+    else:
+        x, y = [target for name, target in targets.items()
+                if inst.getName().startswith(name.split("_copy")[0] + "_copy")][0]
     inst.setOrigin(x, y)
     inst.setPlacementStatus("PLACED")
 

@@ -22,31 +22,25 @@ global_connect
 
 global_route -end_incremental
 
-# The detailed router reroutes every net that has guides. Nets that kept
-# their wires lose their guides, so only the changed nets are routed.
-set changed {}
+# The detailed router reroutes every net that has guides, and with the
+# unchanged nets' guides cleared, run 11's first route kept about 2,000
+# violations after two passes of the whole block. As in the release's ECO
+# stage, every signal wire is removed and the block is routed again on the
+# kept guides, which the global route changed only for the changed nets.
+set changed 0
 set handle [open $build/7_fanout_changes.txt]
 foreach line [split [read $handle] \n] {
     if {[string match "net *" $line]} {
-        dict set changed [string range $line 4 end] 1
+        incr changed
     }
 }
 close $handle
-set routed_again 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    if {[dict exists $changed [$net getName]]} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr routed_again
-    } elseif {[$net getWire] ne "NULL"} {
-        $net clearGuides
-    } else {
-        incr routed_again
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-puts "nets routed again: $routed_again"
+puts "nets changed by the ECO: $changed"
 
 detailed_route \
     -output_drc $build/reports/7_fanout_drc.rpt \

@@ -27,18 +27,23 @@ gds   = "$build/7_fanout.gds"
 # ---------------------------------------------------------------------------
 # Release 1.0 layout
 # ---------------------------------------------------------------------------
-# The ECO adds 16 flag copies, new flip-flops with an inverter where their
-# loads take the true polarity, and moves the history read selects onto
-# them. logic allows neither a new register nor a single inverter, and
+# The ECO adds 16 flag copies with their next-state gates, builds the
+# history read selects again per half word from them, and removes the old
+# selects. logic allows neither a new register nor a single inverter, and
 # clock_tree no new sink, so both are left out with netlist and
 # base_layers. Equivalence with the patched RTL covers the logic instead.
 
 [frozen]
 start  = "$build/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*", "u_history/_1187_", "u_history/_1197_", "u_history/_1282_", "u_history/_1292_",
-          "u_history/_1514_", "u_history/_1524_", "u_history/_1607_", "u_history/_1617_"]
-reason = "fill and decap cells are removed for the legalization of the new cells and placed again around them; the eight buffers of the read selects lost every load to the copies and are removed"
+except = ["u_history/_1115_", "u_history/_1116_", "u_history/_1126_", "u_history/_1127_", "u_history/_1128_",
+          "u_history/_1133_", "u_history/_1134_", "u_history/_1187_", "u_history/_1197_", "u_history/_1219_",
+          "u_history/_1225_", "u_history/_1227_", "u_history/_1282_", "u_history/_1292_", "u_history/_1314_",
+          "u_history/_1320_", "u_history/_1322_", "u_history/_1444_", "u_history/_1445_", "u_history/_1454_",
+          "u_history/_1455_", "u_history/_1456_", "u_history/_1460_", "u_history/_1461_", "u_history/_1514_",
+          "u_history/_1524_", "u_history/_1546_", "u_history/_1552_", "u_history/_1554_", "u_history/_1607_",
+          "u_history/_1617_", "u_history/_1639_", "u_history/_1645_", "u_history/_1647_"]
+reason = "the eight gates of the shared read selects are built again for each half word from the copies, as in the patch, and they and the 26 buffers of their old trees are removed once unloaded"
 
 # ---------------------------------------------------------------------------
 # Modes
