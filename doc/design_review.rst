@@ -148,7 +148,8 @@ Section numbers in the Fix column are those of the specification.
      - Clones carry a keep attribute, and fanout is checked on the
        synthesized and on the routed netlist (12.3).
      - ``scripts/check_fanout.py`` on the synthesized and the routed
-       database
+       database. Release 1.0 misses at four history flags (36 loads);
+       release 1.1 passes at 24 on both (run 11)
    * - R13
      - ``out_rdbk`` is beyond the listed south interface, so a neighbor
        built to that list takes readback words as samples.

@@ -23,10 +23,13 @@ The block has one clock (``clk``, 1.125 GHz) and one synchronous reset
 (``rst_n``). Its ports, words, registers and cycle timing are given in
 the interface document, and its internals in the specification.
 
-Figures measured on a layout carry the run they come from. They are
-taken from run 9, the routed database that passed the last whole
-sign-off. It is not a release, since the release bars fail while items
-stay open.
+Figures measured on a layout carry the run they come from. The block
+is handed off as release 1.1 (run 11), which is release 1.0 (runs 9 and
+11) with the history-flag fanout fix added by an ECO. The ECO keeps the
+ports, pins, pin order, outline and the placement of every other cell,
+and changes only cells of the history unit and the routes, so figures
+that the ECO leaves alone are given from run 9. Those that it moves are
+given for release 1.1 in section 12.
 
 2 Views
 =======
@@ -433,6 +436,19 @@ extracts the layout again and reads 28.5 ps at the same flip-flop,
 input of the leaf buffer ``clkbuf_leaf_48_clk_regs`` on net
 ``clknet_3_4_0_clk_regs``, which is not a sink.
 
+That net runs 142.9 µm on M4 and M5 from its driver
+``clkbuf_3_4_0_clk_regs`` (BUFx12, at x = 270.7 µm) to twelve leaf
+buffers at x = 295 to 328 µm, and its wire sets the edge. The driver's
+output edge is 40.9 ps at SS, and the far leaf buffers read 93.3 ps at
+SS and 82.6 ps at FF, almost the same at every corner. A larger driver
+was timed on run 9 with the parasitics kept, and the slowest leaf input
+read 91.9 ps with BUFx12f, 88.3 ps with BUFx16f and 86.0 ps with BUFx24.
+No resize reaches 60 ps, and each larger cell is wider, so release 1.1
+keeps the tree as it is. The leaf buffers restore the edge, and every
+flip-flop and SRAM clock pin meets the limit. A faster edge there needs
+the driver moved toward its loads or the net split, which is a change of
+the clock tree and is left for a release of its own.
+
 8 Reset
 =======
 
@@ -540,27 +556,29 @@ The two modes are listed below.
    shift  10 ns     1         Scan shift at 100 MHz
    ====== ========= ========= =============================================
 
-The chains are stitched after placement. Their lengths in the routed
-netlist of run 9 are given below, 7,958 flip-flops in all, and a shift
-simulation passed through every chain. Each SDFH flip-flop has only an
+The chains are stitched after placement, and release 1.1 adds its
+sixteen flag copies to chains 2 and 3, each copy after its original.
+Their lengths in the routed netlist of release 1.1 (run 11) are given
+below, 7,974 flip-flops in all, and a shift simulation passed through
+every chain. Each SDFH flip-flop has only an
 inverting output, so a chain of odd length returns its data inverted.
 
-.. table:: Scan chains (run 9)
+.. table:: Scan chains (release 1.1, run 11)
 
    ===== ========= ===================
    Chain Length    Data at scan_out
    ===== ========= ===================
    0     721       Inverted
    1     1,010     True
-   2     924       True
-   3     1,158     True
+   2     928       True
+   3     1,170     True
    4     1,079     Inverted
    5     917       Inverted
    6     998       True
    7     1,151     Inverted
    ===== ========= ===================
 
-A full load takes 1,158 shift cycles (11.58 µs at 100 MHz). In mode
+A full load takes 1,170 shift cycles (11.70 µs at 100 MHz). In mode
 ``func`` the scan outputs follow the last flip-flop of their chains. In
 the RTL ``scan_out`` is tied low.
 
@@ -593,3 +611,36 @@ estimate units, from about 700 in the first updates). The tracker
 document (section 8.1) gives the whole table. This was measured on the
 model at four taps, not on the RTL at three, and a faster fix needs a
 joint tracker per antenna or a residual-power estimate.
+
+12 Release 1.1
+==============
+
+Release 1.1 copies the four history flags (``live0``, ``live1``,
+``pending0``, ``pending1``) once per half word of the two history read
+ports, so that no register drives more than 24 loads. The copies and
+their read selects were added to the routed release 1.0 database, and
+the block was routed again in detail on its kept guides. Its views are
+written from that database (``build/pimc/7_fanout.odb``) and read back
+in both modes, and the pin tables of ``doc/pins.rst`` are unchanged. The
+table gives the figures that the ECO moved, from the two sign-offs of
+run 11.
+
+.. table:: Figures moved by the ECO (run 11, sign-off)
+
+   ============================== ================ ================
+   Figure                         Release 1.0      Release 1.1
+   ============================== ================ ================
+   Setup slack, func, SS          +3.1 ps          +3.0 ps
+   Hold slack, FF                 +7.8 ps          +4.6 ps
+   Hold slack, TT                 +14.7 ps         +11.7 ps
+   Clock slew at TT               28.5 ps          32.9 ps
+   Port register skew             22.5 ps          20.5 ps
+   Insertion delay, SS            325.5 ps         325.3 ps
+   Power at TT                    75.1 mW          75.2 mW
+   Placed cells                   76,133           76,159
+   Scan flip-flops                7,958            7,974
+   ============================== ================ ================
+
+The hold slack at FF is 4.6 ps, 3.2 ps less than in release 1.0, after
+the second detailed route of the whole block. The views of release 1.1
+passed their read-back in both modes (``make views``, run 11).

@@ -31,4 +31,8 @@ not produce the figure.
    9   ECO, repairs and route       ECO       −14.2     —          +6.9      —        0     —           009_closure
    9   ECO, threshold swaps         sign-off  +3.1      0          +7.8      0        0     12,579      009_closure
    10  Half-word flag copies        global    −21.1     −58.0      +8.7      0        —     12,546      010_half_word_copies
+   11  Release 1.0 rebuilt          sign-off  +3.1      0          +7.8      0        0     12,579      011_fanout_eco
+   11  Flag copies, routing try     ECO       —         —          —         —        2,040 —           011_fanout_eco
+   11  Flag copies, kept guides     ECO       −30.1     —          +3.8      —        0     —           011_fanout_eco
+   11  Flag copies, Vt swaps        sign-off  +3.0      0          +4.6      0        0     —           011_fanout_eco
    === ============================ ========= ========= ========== ========= ======== ===== =========== ==================

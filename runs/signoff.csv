@@ -19,3 +19,23 @@ pimc,setup_slack_ns,0.003066
 pimc,synth_cells,65331
 pimc,timed_endpoints,33108
 pimc,wire_length_um,384643
+pimc_eco,bench_antenna_msps,281.21
+pimc_eco,bench_cycles,6967
+pimc_eco,bench_latency_history_a0,13
+pimc_eco,bench_latency_history_a1,11
+pimc_eco,bench_latency_rx,2
+pimc_eco,bench_recursion_cycles,112
+pimc_eco,bench_sustain_start_ns,94.2
+pimc_eco,bench_sustain_stop_ns,6139.4
+pimc_eco,cell_area_um2,10746.2
+pimc_eco,core_area_um2,20875.4
+pimc_eco,die_area_um2,22599.4
+pimc_eco,excepted_endpoints,0
+pimc_eco,exceptions,2
+pimc_eco,hold_slack_ns,0.004591
+pimc_eco,period_ns,0.889
+pimc_eco,power_mw,75.156
+pimc_eco,setup_slack_ns,0.003029
+pimc_eco,synth_cells,65202
+pimc_eco,timed_endpoints,33172
+pimc_eco,wire_length_um,385425

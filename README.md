@@ -12,64 +12,67 @@ covariance SRAM in a 5:1 strip.
 
 ![Routed layout](doc/layout_routed.png)
 
-*Routed layout of run 9, drawn by `flow/gds_image.py` from the GDS and DEF:
-cells coloured by unit, the four history SRAMs at the west end and the
-covariance SRAM of the tracker at the east, on the south edge.
-`doc/layout_placed.png` shows run 5's placement.*
+*Routed layout of release 1.1 (run 11), drawn by `flow/gds_image.py`
+from the GDS and DEF: cells coloured by unit, the four history SRAMs at
+the west end and the covariance SRAM of the tracker at the east, on the
+south edge. `doc/layout_placed.png` shows run 5's placement.*
 
-**Status: release 1.0, SIGNOFF PASS, with one project target open.**
-Run 9 took the frozen RTL from an empty build folder through placement,
-the clock tree, routing, the ECO stage and the GDS. The whole `signoff`
-run on it gave SIGNOFF PASS with 28 checks passing (recorded in
-`runs/signoff.csv`), and `signoff run --release` on the same database
-gave SIGNOFF PASS with 29, the record check included. Release 1.0 is the
-RTL and flow of commit 6172401, which later commits leave unchanged; it
-is rebuilt with `git checkout 6172401`, `make` and
-`make signoff SIGNOFF_ARGS=--release`. The project's own scripts pass on
-the same database except the fanout check: four history registers drive
-36 loads against 24. Three attempts were made (runs 4, 8 and 10). The
-third, kept as the patch `eco/history_half_word.patch`, meets the limit
-on the synthesized and placed netlists but was not routed, so the item
-stays in `signoff/pending` with the two design limitations below.
+**Status: release 1.1, SIGNOFF PASS, every project check passing.**
+Release 1.1 is release 1.0 with the history-flag fanout fix applied as a
+scripted ECO on the routed release 1.0 database (run 11). Its sign-off
+(`signoff/pimc_eco.toml`, the same locked limits and a `[frozen]` table
+on the release 1.0 database) gave SIGNOFF PASS with 29 checks passing,
+and every project script passes on its database, fanout included: no
+pipeline register drives more than 24 loads, where release 1.0 has four
+at 36. The figures below come from run 11, built with the flow and ECO
+scripts of commit 4259226, which later commits leave unchanged.
 
-Run 9 was not one uninterrupted `make` on one commit. Its stages through
-detailed routing ran with commit cc50b1d, and the ECO stage, its
-threshold-voltage step and the final stages with later commits that
-changed only those steps. Two stamps were written again by hand where a
-script's text had changed without changing that stage's result (run
-record 009). A single timed `make signoff` from an empty build folder
-has not been run; the stages took about 2.9 hours on 7 to 14 threads.
+Release 1.0 is the RTL and flow of commit 6172401, unchanged since. It
+was rebuilt in run 11 by one `make` from an empty build folder (10,533 s
+on 8 pinned threads) to the figures of run 9, and its sign-off again gave
+SIGNOFF PASS with 27 checks passing; its only miss is the fanout check
+that release 1.1 closes. That run did not see the locked limits, which
+`signoff lock` then compared in the same tree (LOCK PASS), and the
+release 1.1 sign-off compared them itself.
+
+The `make signoff` of run 11 was not one piece. The release 1.0 stages
+ran in the first make from an empty build folder. The first try of the
+ECO then failed equivalence on a pre-route check and was stopped, and
+the second `make signoff` (commit 4259226) rebuilt nothing of release 1.0
+and ran the ECO and both sign-offs in 4,509 s, the ECO stage on 10 pinned
+threads (run record 011).
 
 ## Targets and results
 
-Routed figures come from the whole `signoff` run on run 9 and from the
-project's scripts on the same database (commit 6172401). Function
-figures come from the same `signoff` run.
+Routed figures come from the release 1.1 sign-off (run 11) and from the
+project's scripts on the same database. Function figures come from the
+same sign-off run, on the patched RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock at SS with 5% OCV | 889 ps, setup WNS ≥ 0 | +3.1 ps (func, SS) | run 9, sign-off, slack |
-| Hold | ≥ 0 at SS, TT and FF | +7.8 ps at FF, +14.7 ps at TT, +18.1 ps at SS | run 9, sign-off, slack |
-| Clock slew at TT | ≤ 60 ps | 28.5 ps, 0 of 7,958 pins over | run 9, sign-off, clocks |
-| Port register skew | ≤ 44.45 ps | 22.5 ps (FF), 21.4 ps (SS) | run 9, sign-off, clocks |
-| Data slew and capacitance | Liberty limits | 0 pins over; worst slew 315.7 ps against 320 ps at SS | run 9, sign-off, electrical |
+| Clock at SS with 5% OCV | 889 ps, setup WNS ≥ 0 | +3.0 ps (func, SS) | run 11, sign-off, slack |
+| Hold | ≥ 0 at SS, TT and FF | +4.6 ps at FF, +11.7 ps at TT, +19.4 ps at SS | run 11, sign-off, slack |
+| Clock slew at TT | ≤ 60 ps | 32.9 ps at the flip-flop clock pins | run 11, sign-off, clocks |
+| Port register skew | ≤ 44.45 ps | 20.5 ps | run 11, sign-off, clocks |
+| Data slew and capacitance | Liberty limits | 0 pins over | run 11, sign-off, electrical |
 | Throughput per antenna | ≥ 245.76 MSPS | 281.21 MSPS | bench `workload` |
 | History read to output | ≤ 20 cycles | 13 (antenna 0), 11 (antenna 1) | bench |
 | Receive input to output | ≤ 4 cycles | 2 | bench |
 | Covariance recursion | ≤ 192 cycles | 112 (three taps) | bench, status word 2 |
-| SLVT share | ≤ 32% of cells | 2.2% of 76,126 cells | run 9, `check_slvt.py` |
-| Stage balance | ≤ 133 ps spread | 120.4 ps | run 9, `check_balance.py` |
-| Register fanout | ≤ 24 loads | 4 registers at 36 (open); 24 with the patch of run 10 | run 9, `check_fanout.py` |
-| Static IR drop | ≤ 2% per rail | 1.50% (VDD), 1.49% (VSS) at 75.1 mW | run 9, sign-off, ir |
-| Outline | 5:1, at most 22,600 µm² | 336.150 × 67.230 µm (22,599 µm²), 60% utilization routed | run 9, sign-off, placement |
-| Size | about 50,000 placed cells | 65,331 cells synthesized, 60,893 logic cells without buffers and ties | run 9, sign-off, size |
-| Clock insertion delay | none given | 326 ps at SS, 194 ps at FF | run 9, sign-off, clocks |
-| Scan shift, 8 chains | every chain flushes | 7,958 flops on 8 chains (721 to 1,158), all pass | run 9, `scan_shift.py` |
-| Control outputs after reset | never unknown | out_valid and out_rdbk known from t_a + 3 on | synthesized netlist, `reset_x.py` |
-| Line and branch coverage | ≥ 90% | 99.86% lines, 99.02% branches | sign-off, coverage |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | sign-off, mutants |
-| Routing, DRC, LVS | clean | 0 opens, shorts or router violations, LVS clean, DRC clean on the 48 of 238 windows that it samples | run 9, sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 9, commit 6172401 |
+| SLVT share | ≤ 32% of cells | 2.2% of 76,152 cells | run 11, `check_slvt.py` |
+| Stage balance | ≤ 133 ps spread | 119.8 ps | run 11, `check_balance.py` |
+| Register fanout | ≤ 24 loads | 24 at most, 0 over, on the routed and the synthesized netlist (release 1.0: 4 registers at 36) | run 11, `check_fanout.py` |
+| Static IR drop | ≤ 2% per rail | 1.50% at 75.2 mW | run 11, sign-off, ir |
+| Outline | 5:1, at most 22,600 µm² | 336.150 × 67.230 µm (22,599 µm²), 60% utilization routed | run 11, sign-off, placement |
+| Size | about 50,000 placed cells | 65,202 cells synthesized (patched RTL), 60,779 logic cells without buffers and ties, 76,159 placed | run 11, sign-off, size |
+| Clock insertion delay | none given | 325 ps at SS | run 11, sign-off, clocks |
+| Scan shift, 8 chains | every chain flushes | 7,974 flops on 8 chains (721 to 1,170), all pass | run 11, `scan_shift.py` |
+| Control outputs after reset | never unknown | out_valid and out_rdbk known from t_a + 3 on | patched synthesized netlist, `reset_x.py` |
+| Line and branch coverage | ≥ 90% | 99.86% lines, 99.03% branches | run 11, sign-off, coverage |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | run 11, sign-off, mutants |
+| Routing, DRC, LVS | clean | 0 opens, shorts or router violations, LVS clean, DRC clean on the 48 of 238 windows that it samples | run 11, sign-off |
+| Frozen layout | ports, pins, pin order, outline and placement of release 1.0 kept | 60 cells added, 34 removed (listed), 23 threshold-voltage swaps, 0 moved, 30,973 nets routed again | run 11, sign-off, frozen |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.1, 29 checks); release 1.0 rebuilt: SIGNOFF PASS (27 checks) | run 11 |
 
 The history delay reaches 255 samples only at receive offsets W of 13
 and 14 (interface, section 5.2), and with both kernels of an antenna
@@ -99,27 +102,47 @@ runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement with its flow checks after global and detailed
+the bench on the patched RTL of release 1.1
+(`signoff run signoff/pimc_eco.toml --only lock,design,bench`), the flow
+through placement with its flow checks after global and detailed
 placement, `signoff run --early` on the placed database, the floorplan
 and scan check, the scan shift simulation of the eight chains
 (`scripts/scan_shift.py`) and the four-state reset simulation
-(`scripts/reset_x.py`, Icarus). `make` builds every stage from the committed files into
-`build/pimc`, through the clock tree, routing, an ECO stage on the
-routed block and the GDS, saving a database after each stage; a stage
-reruns when the content of its inputs changes. The ECO stage repairs
-hold, port-register skew, power and setup on extracted parasitics, routes
-the block again in detail on the kept guides, and then fixes what the new
-wires left by threshold-voltage swaps that keep every wire; it fails on
-any violation that remains. `make signoff` runs the whole sign-off on the
-final block, recorded in `runs/signoff.csv`, and then the project's own
+(`scripts/reset_x.py`, Icarus).
+
+`make` builds every stage from the committed files into `build/pimc`,
+saving a database after each stage; a stage reruns when the content of
+its inputs changes. The release 1.0 stages run through placement, the
+clock tree, routing, the release's ECO stage and `6_final.gds`. Its ECO
+stage repairs hold, port-register skew, power and setup on extracted
+parasitics, routes the block again on the kept guides, and fixes what the
+new wires left by threshold-voltage swaps that keep every wire. Release
+1.1 then applies `eco/history_half_word.patch` to a copy of the RTL in
+`build/pimc/eco`, synthesizes it with the release's own script, and runs
+the fanout ECO on the release 1.0 database (`flow/eco_fanout.py`): the
+sixteen flag copies are added, placed beside their loads and routed,
+threshold-voltage swaps take any path left under 3 ps of setup slack,
+and `flow/eco_fanout_check.tcl` times the result at SS, TT and FF in
+both modes and fails on any violation, before `7_fanout.gds` is written.
+
+`make signoff` rebuilds both releases and runs both sign-offs, each
+recorded in `runs/signoff.csv`, and after each the project's own
 clock-slew report and fanout, stage-balance, SLVT, floorplan, scan shift
-and reset checks; every step runs, and the target fails if one failed
-(`SIGNOFF_ARGS=--release` makes it a release run). `make views` writes
-the hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) into
-`build/pimc/views` and reads each one back. `make pins` writes the pin
-tables of `doc/pins.rst`, and `make eco-history` proves the fanout patch
-equivalent. The sign-off of run 9 took 16 minutes and its own scripts 9
-more on 8 threads; each detailed route takes 40 to 80 minutes.
+and reset checks. Every step runs, and the target fails if one failed,
+except the fanout checks of release 1.0, which print as its known miss.
+`make release` compares both configurations with the committed records
+without writing them (`make release-1.0` and `make release-1.1` alone).
+`make views` writes the hand-off views of release 1.1 (LEF, SS and FF
+Liberty, netlist, SPEF, SDC for both modes) into `build/pimc/views` and
+reads each one back. `make pins` writes the pin tables of
+`doc/pins.rst`, and `make eco-history` proves the patched history unit
+equivalent to the frozen one.
+
+Release 1.0 is the RTL and flow of commit 6172401, which later commits
+leave unchanged; `make gds` at any later commit rebuilds the same
+database, and `make release-1.0` compares it with its record. At that
+commit itself the sign-off target always records, so its release run is
+`signoff run signoff/pimc.toml --release -j 8` after `make`.
 
 ## Repository
 
@@ -133,6 +156,6 @@ more on 8 threads; each detailed route takes 40 to 80 minutes.
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/` | Synthesis, scan, floorplan, power grid, placement, clock tree, routing and GDS stages |
 | `scripts/` | Own checks: fanout, stage balance, SLVT share, floorplan and scan, scan shift and reset simulation, clock slews, RC spread, pin tables, equivalence of the fanout patch |
-| `eco/` | RTL patch of the third fanout attempt, not in the routed block |
+| `eco/` | RTL patch of release 1.1 (history flag copies per half word), applied by `make` to a copy |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `runs/` | Run table and run records |
