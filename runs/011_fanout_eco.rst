@@ -85,9 +85,9 @@ Each trial changed the script as follows.
          output
    7, 8  Detailed route stopped by its memory cap      Not run beside the release build's route
          (22 GB at 20% of the first pass)
-   9     Equivalence on the pre-route netlist failed   Own next-state gates for the pending copies,
-         at the pending copies and at 455 registers    selects built per half word, patch indexes the
-         behind the history read                       words in place
+   9     Equivalence on the pre-route netlist failed   Own next-state gates for the pending copies
+         at 463 registers, the pending copies and the  (455 left), patch indexes the words in place
+         registers behind the history read             (336 left), selects built per half word (0)
    10    Routed in the first pass of ``make signoff``  Stopped. The block is routed on the kept
          with cleared guides: 2,040 violations after   guides, as in the release's ECO stage
          the first pass, 1,936 at 30% of the second,
