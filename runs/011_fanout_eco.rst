@@ -153,6 +153,11 @@ Fanout on the routed ECO netlist (``scripts/check_fanout.py``)::
    5302 pipeline registers, most loads 36, 4 over 24     (release 1.0, 6_final.odb)
    5318 pipeline registers, most loads 24, 0 over 24     (release 1.1, 7_fanout.odb)
 
+The release runs on the same databases (``signoff run ... --release``,
+comparing with the records of this run) gave SIGNOFF PASS for release
+1.1 with 30 checks and for release 1.0 with 29, lock and record included
+in each.
+
 Not done
 ========
 

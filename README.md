@@ -33,7 +33,10 @@ on 8 pinned threads) to the figures of run 9, and its sign-off again gave
 SIGNOFF PASS with 27 checks passing; its only miss is the fanout check
 that release 1.1 closes. That run did not see the locked limits, which
 `signoff lock` then compared in the same tree (LOCK PASS), and the
-release 1.1 sign-off compared them itself.
+release 1.1 sign-off compared them itself. The release runs on the same
+databases, against the records of run 11, gave SIGNOFF PASS for both:
+30 checks for release 1.1 and 29 for release 1.0, lock and record
+included in each.
 
 The `make signoff` of run 11 was not one piece. The release 1.0 stages
 ran in the first make from an empty build folder. The first try of the
