@@ -128,8 +128,9 @@ threshold-voltage swaps take any path left under 3 ps of setup slack,
 and `flow/eco_fanout_check.tcl` times the result at SS, TT and FF in
 both modes and fails on any violation, before `7_fanout.gds` is written.
 
-`make signoff` rebuilds both releases and runs both sign-offs, each
-recorded in `runs/signoff.csv`, and after each the project's own
+`make signoff` rebuilds release 1.0, then runs its sign-off beside the
+release 1.1 ECO and the ECO's sign-off, each recorded in
+`runs/signoff.csv`, and after each the project's own
 clock-slew report and fanout, stage-balance, SLVT, floorplan, scan shift
 and reset checks. Every step runs, and the target fails if one failed,
 except the fanout checks of release 1.0, which print as its known miss.
