@@ -23,8 +23,9 @@ LIBRARY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 .PHONY: all synth floorplan pdn global place cts route eco final gds image checks ci signoff FORCE \
         check-floorplan check-fanout check-balance check-slvt check-scan check-reset eco views pins eco-history clock-slews clock-slews-cts \
         signoff-function signoff-early signoff-release signoff-eco flow-check-global flow-check-place \
-        eco-rtl eco-synth eco-fanout fanout-check-func fanout-check-shift signoff-eco-bench release release-1.0 release-1.1
-all: gds eco-fanout views image
+        eco-rtl eco-synth eco-fanout fanout-check-func fanout-check-shift signoff-eco-bench release release-1.0 release-1.1 \
+        eco-clock clock-check-func clock-check-shift signoff-clock signoff-clock-lock release-1.2
+all: gds eco-fanout eco-clock views image
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -142,8 +143,8 @@ $(BUILD)/layout_placed.png: $(BUILD)/4_place.odb flow/boxes.tcl flow/image.py
 	$(call run,env STAGE_ODB=$< STAGE_BOXES=$(BUILD)/4_place.boxes $(OPENROAD) flow/boxes.tcl,boxes)
 	$(call run,$(PYTHON_EXE) flow/image.py $(BUILD)/4_place.boxes $@,image)
 
-$(BUILD)/layout_routed.png: $(BUILD)/7_fanout.gds flow/gds_image.py
-	$(call run,$(PYTHON_EXE) flow/gds_image.py $< $(BUILD)/7_fanout.def $@,image_routed)
+$(BUILD)/layout_routed.png: $(BUILD)/8_clock.gds flow/gds_image.py
+	$(call run,$(PYTHON_EXE) flow/gds_image.py $< $(BUILD)/8_clock.def $@,image_routed)
 
 image: $(BUILD)/layout_placed.png $(BUILD)/layout_routed.png
 
@@ -235,7 +236,7 @@ gds: $(BUILD)/6_final.gds
 # ---------------------------------------------------------------------------
 # Each timing model is written in a session with its own corner alone.
 
-$(BUILD)/views.sum: $(BUILD)/7_fanout.odb $(BUILD)/7_fanout.spef flow/views.tcl flow/icg_liberty.tcl $(LOADER) constraints/shift.sdc FORCE
+$(BUILD)/views.sum: $(BUILD)/8_clock.odb $(BUILD)/8_clock.spef flow/views.tcl flow/icg_liberty.tcl $(LOADER) constraints/shift.sdc FORCE
 	$(stamp)
 
 $(BUILD)/views/pimc.lef: $(BUILD)/views.sum
@@ -258,7 +259,7 @@ views: $(BUILD)/views/pimc.lef $(BUILD)/views/pimc_SS.lib $(BUILD)/views/pimc_FF
 	$(call run,env VIEW_CHECK=shift $(PINNED) $(OPENROAD) flow/views_check.tcl,views_check_shift)
 	@tail -1 $(LOGS)/views_check_shift.log
 
-pins: $(BUILD)/7_fanout.odb scripts/pin_table.py
+pins: $(BUILD)/8_clock.odb scripts/pin_table.py
 	$(ODB_PY) scripts/pin_table.py $< doc/pins.rst "$(RUN)"
 
 # ---------------------------------------------------------------------------
@@ -344,6 +345,53 @@ $(BUILD)/7_fanout.gds: $(BUILD)/gds_fanout.sum
 eco-fanout: $(BUILD)/7_fanout.gds
 
 # ---------------------------------------------------------------------------
+# Release 1.2 clock ECO on the routed block
+# ---------------------------------------------------------------------------
+# Clock nets with a pin over the slew limit get clock buffers beside their
+# loads on the release 1.1 database. Only the changed nets are routed again.
+# Threshold-voltage swaps then restore the setup margin, and the result is
+# timed at SS, TT and FF in both modes, with the slew of every pin of the
+# tree, before and after.
+
+$(BUILD)/clock.sum: $(BUILD)/7_fanout.odb flow/eco_clock.py flow/eco_clock.tcl $(LOADER) FORCE
+	$(stamp)
+
+$(BUILD)/8_1_routed.odb: $(BUILD)/clock.sum
+	$(call run,$(PINNED) $(ODB_PY) flow/eco_clock.py $(BUILD)/7_fanout.odb,8_1_routed)
+
+$(BUILD)/clock_vt.sum: $(BUILD)/8_1_routed.odb flow/eco_clock_vt.tcl $(LOADER) FORCE
+	$(stamp)
+
+$(BUILD)/8_clock.odb: $(BUILD)/clock_vt.sum
+	$(call run,env ECO_VT_STEP=choose $(PINNED) $(OPENROAD) flow/eco_clock_vt.tcl,8_2_choose)
+	$(call run,env ECO_VT_STEP=apply $(PINNED) $(OPENROAD) flow/eco_clock_vt.tcl,8_2_apply)
+
+CLOCK_CHECKED := flow/eco_clock_check.tcl scripts/clock_slews.tcl flow/icg_liberty.tcl flow/config.tcl \
+                 constraints/func.sdc constraints/shift.sdc constraints/clock_tree.sdc
+
+$(BUILD)/clock_check.sum: $(BUILD)/8_clock.odb $(BUILD)/7_fanout.odb $(CLOCK_CHECKED) FORCE
+	$(stamp)
+
+# Each mode is timed in a session of its own, on the start and on the
+# result, and the two modes run side by side.
+$(BUILD)/8_clock.passed: $(BUILD)/clock_check.sum
+	@$(MAKE) --no-print-directory -j 2 clock-check-func clock-check-shift
+	@touch $@
+
+clock-check-func clock-check-shift: clock-check-%:
+	$(call run,env STAGE_MODE=$* STAGE_BEFORE=1 STAGE_ODB=$(BUILD)/7_fanout.odb STAGE_SPEF=$(BUILD)/7_fanout.spef STAGE_REPORT=$(BUILD)/reports/8_clock_before_$*.rpt $(PINNED) $(OPENROAD) flow/eco_clock_check.tcl,8_clock_before_$*)
+	$(call run,env STAGE_MODE=$* STAGE_ODB=$(BUILD)/8_clock.odb STAGE_SPEF=$(BUILD)/8_clock.spef STAGE_REPORT=$(BUILD)/reports/8_clock_$*.rpt $(PINNED) $(OPENROAD) flow/eco_clock_check.tcl,8_clock_$*)
+	$(call run,env CLOCK_MODE=$* CLOCK_SLEW_LIMIT=60 STAGE_ODB=$(BUILD)/8_clock.odb STAGE_SPEF=$(BUILD)/8_clock.spef REPORTS=$(BUILD)/reports/clock $(PINNED) $(OPENROAD) scripts/clock_slews.tcl,8_clock_slews_$*)
+
+$(BUILD)/gds_clock.sum: $(BUILD)/8_clock.passed flow/gds.py FORCE
+	$(stamp)
+
+$(BUILD)/8_clock.gds: $(BUILD)/gds_clock.sum
+	$(call run,$(PYTHON_EXE) flow/gds.py $(BUILD)/8_clock.def $@,8_clock_gds)
+
+eco-clock: $(BUILD)/8_clock.gds
+
+# ---------------------------------------------------------------------------
 # Flow checks
 # ---------------------------------------------------------------------------
 # Unconstrained endpoints, constraints that match nothing, misplaced SRAMs
@@ -369,8 +417,10 @@ check-fanout: $(BUILD)/1_synth.odb $(BUILD)/4_place.odb
 	$(ODB_PY) scripts/check_fanout.py $(BUILD)/1_synth.odb
 	$(ODB_PY) scripts/check_fanout.py $(BUILD)/4_place.odb
 
-check-balance: $(BUILD)/4_place.odb
-	$(ODB_PY) scripts/check_balance.py $<
+# The balance is a target of the routed design, so it is judged on the
+# newest routed database. The placed figure is a trend for the run records.
+check-balance: $(BUILD)/8_clock.odb
+	$(ODB_PY) scripts/check_balance.py $< $(BUILD)/8_clock.spef
 
 check-slvt: $(BUILD)/4_place.odb
 	$(ODB_PY) scripts/check_slvt.py $<
@@ -389,15 +439,20 @@ checks: check-floorplan check-fanout check-balance check-slvt check-scan check-r
 eco-history: $(ECO)/design.json
 	env REVISED=$(ECO)/rtl/pimc_history.sv $(YOSYS) -q -c scripts/equiv_history.tcl
 
-# Clock-tree slews at SS, TT and FF in both modes, after the tree on the
-# placement estimate and on the final extraction. Reports only: the limit
-# is judged by the sign-off.
-
+# Clock-tree slews at SS, TT and FF, one mode a session: after the tree on
+# the placement estimate, and on the newest routed database against the
+# limit at every pin of the tree.
 clock-slews-cts: $(BUILD)/5_cts.odb
-	env STAGE_ODB=$< $(PINNED) $(OPENROAD) scripts/clock_slews.tcl
+	status=0; for mode in func shift; do \
+	    env CLOCK_MODE=$$mode STAGE_ODB=$< REPORTS=$(BUILD)/reports/clock_cts \
+	        $(PINNED) $(OPENROAD) scripts/clock_slews.tcl || status=1; \
+	done; exit $$status
 
-clock-slews: $(BUILD)/6_final.odb
-	env STAGE_ODB=$< STAGE_SPEF=$(BUILD)/6_final.spef $(PINNED) $(OPENROAD) scripts/clock_slews.tcl
+clock-slews: $(BUILD)/8_clock.odb
+	status=0; for mode in func shift; do \
+	    env CLOCK_MODE=$$mode CLOCK_SLEW_LIMIT=60 STAGE_ODB=$< STAGE_SPEF=$(BUILD)/8_clock.spef \
+	        REPORTS=$(BUILD)/reports/clock $(PINNED) $(OPENROAD) scripts/clock_slews.tcl || status=1; \
+	done; exit $$status
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -415,12 +470,20 @@ signoff-early: $(BUILD)/4_place.odb
 signoff-eco-bench: $(ECO)/design.json
 	signoff run signoff/pimc_eco.toml --only lock,design,bench -D build=$(BUILD)
 
-# Both sign-offs, recorded, each followed by the project's own checks on
-# its database. Every step runs, and the target fails if any of them failed.
+# Release 1.2 shares the patched RTL of release 1.1, so only its
+# configuration and its locked limits are read before the layout exists.
+signoff-clock-lock:
+	signoff run signoff/pimc_clock.toml --only lock -D build=$(BUILD)
+
+# Each release's sign-off, recorded, followed by the project's own checks
+# on its database. Every step runs, and the target fails if any of them
+# failed. Release 1.2 holds every pin of the clock tree to the limit, the
+# earlier releases report the tree's slews only.
 
 RELEASE_STEPS := \
 	"signoff run signoff/pimc.toml --record -j 8" \
-	"env STAGE_ODB=$(BUILD)/6_final.odb STAGE_SPEF=$(BUILD)/6_final.spef $(OPENROAD) scripts/clock_slews.tcl" \
+	"env CLOCK_MODE=func STAGE_ODB=$(BUILD)/6_final.odb STAGE_SPEF=$(BUILD)/6_final.spef REPORTS=$(BUILD)/reports/clock_final $(OPENROAD) scripts/clock_slews.tcl" \
+	"env CLOCK_MODE=shift STAGE_ODB=$(BUILD)/6_final.odb STAGE_SPEF=$(BUILD)/6_final.spef REPORTS=$(BUILD)/reports/clock_final $(OPENROAD) scripts/clock_slews.tcl" \
 	"$(ODB_PY) scripts/check_fanout.py $(BUILD)/1_synth.odb" \
 	"$(ODB_PY) scripts/check_fanout.py $(BUILD)/6_final.odb" \
 	"$(ODB_PY) scripts/check_balance.py $(BUILD)/6_final.odb $(BUILD)/6_final.spef" \
@@ -431,7 +494,8 @@ RELEASE_STEPS := \
 
 ECO_STEPS := \
 	"signoff run signoff/pimc_eco.toml --record -j 8 -D build=$(BUILD)" \
-	"env STAGE_ODB=$(BUILD)/7_fanout.odb STAGE_SPEF=$(BUILD)/7_fanout.spef REPORTS=$(BUILD)/reports/eco $(OPENROAD) scripts/clock_slews.tcl" \
+	"env CLOCK_MODE=func STAGE_ODB=$(BUILD)/7_fanout.odb STAGE_SPEF=$(BUILD)/7_fanout.spef REPORTS=$(BUILD)/reports/eco $(OPENROAD) scripts/clock_slews.tcl" \
+	"env CLOCK_MODE=shift STAGE_ODB=$(BUILD)/7_fanout.odb STAGE_SPEF=$(BUILD)/7_fanout.spef REPORTS=$(BUILD)/reports/eco $(OPENROAD) scripts/clock_slews.tcl" \
 	"$(ODB_PY) scripts/check_fanout.py $(ECO)/1_synth.odb" \
 	"$(ODB_PY) scripts/check_fanout.py $(BUILD)/7_fanout.odb" \
 	"$(ODB_PY) scripts/check_balance.py $(BUILD)/7_fanout.odb $(BUILD)/7_fanout.spef" \
@@ -439,6 +503,18 @@ ECO_STEPS := \
 	"$(ODB_PY) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/7_fanout.odb" \
 	"$(ODB_PY) scripts/scan_shift.py $(BUILD)/7_fanout.odb --work $(BUILD)/scan_eco" \
 	"python3 scripts/reset_x.py $(ECO)/1_synth.v $(ECO)/reset_x"
+
+CLOCK_STEPS := \
+	"signoff run signoff/pimc_clock.toml --record -j 8 -D build=$(BUILD)" \
+	"env CLOCK_MODE=func CLOCK_SLEW_LIMIT=60 STAGE_ODB=$(BUILD)/8_clock.odb STAGE_SPEF=$(BUILD)/8_clock.spef REPORTS=$(BUILD)/reports/clock $(OPENROAD) scripts/clock_slews.tcl" \
+	"env CLOCK_MODE=shift CLOCK_SLEW_LIMIT=60 STAGE_ODB=$(BUILD)/8_clock.odb STAGE_SPEF=$(BUILD)/8_clock.spef REPORTS=$(BUILD)/reports/clock $(OPENROAD) scripts/clock_slews.tcl" \
+	"$(ODB_PY) scripts/check_fanout.py $(ECO)/1_synth.odb" \
+	"$(ODB_PY) scripts/check_fanout.py $(BUILD)/8_clock.odb" \
+	"$(ODB_PY) scripts/check_balance.py $(BUILD)/8_clock.odb $(BUILD)/8_clock.spef" \
+	"$(ODB_PY) scripts/check_slvt.py $(BUILD)/8_clock.odb" \
+	"$(ODB_PY) scripts/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/8_clock.odb" \
+	"$(ODB_PY) scripts/scan_shift.py $(BUILD)/8_clock.odb --work $(BUILD)/scan_clock" \
+	"python3 scripts/reset_x.py $(ECO)/1_synth.v $(ECO)/reset_x_clock"
 
 # Release 1.0 keeps its four history registers at 36 loads, the miss that
 # release 1.1 fixes. Its fanout checks still run and print, and are counted
@@ -466,12 +542,14 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-# make signoff rebuilds release 1.0 in one make, then in a second one runs
-# its sign-off beside the release 1.1 ECO and the ECO's sign-off. Each is
-# followed by the project's checks on its database. The whole is timed.
+# make signoff builds the three releases as one chain, release 1.0, the
+# release 1.1 ECO on its database and the release 1.2 ECO on that, and runs
+# the sign-off of each, with the project's checks on its database, as soon
+# as its database exists. The sign-offs of releases 1.0 and 1.1 run beside
+# the later ECOs, so that the chain and the last sign-off set the time.
 signoff:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory gds && $(MAKE) --no-print-directory -j 2 signoff-release signoff-eco; rc=$$?; \
+	$(MAKE) --no-print-directory -j 3 signoff-release signoff-eco signoff-clock; rc=$$?; \
 	echo "make signoff took $$(( $$(date +%s) - start )) s"; exit $$rc
 
 signoff-release: $(BUILD)/6_final.gds
@@ -480,18 +558,25 @@ signoff-release: $(BUILD)/6_final.gds
 signoff-eco: $(BUILD)/7_fanout.gds $(ECO)/1_synth.odb
 	$(call run_steps,$(ECO_STEPS),release 1.1 sign-off and project checks)
 
+signoff-clock: $(BUILD)/8_clock.gds $(ECO)/1_synth.odb
+	$(call run_steps,$(CLOCK_STEPS),release 1.2 sign-off and project checks)
+
 # Release runs judge the release bars against the committed records and
-# write nothing. Release 1.1 runs even when release 1.0 fails.
+# write nothing. Each release runs even when an earlier one fails.
 release-1.0: $(BUILD)/6_final.gds
 	signoff run signoff/pimc.toml --release -j 8
 
 release-1.1: $(BUILD)/7_fanout.gds $(ECO)/1_synth.v
 	signoff run signoff/pimc_eco.toml --release -j 8 -D build=$(BUILD)
 
+release-1.2: $(BUILD)/8_clock.gds $(ECO)/1_synth.v
+	signoff run signoff/pimc_clock.toml --release -j 8 -D build=$(BUILD)
+
 release:
 	@$(MAKE) --no-print-directory release-1.0; first=$$?; \
 	$(MAKE) --no-print-directory release-1.1; second=$$?; \
-	test $$first -eq 0 && test $$second -eq 0
+	$(MAKE) --no-print-directory release-1.2; third=$$?; \
+	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -503,7 +588,7 @@ release:
 # four-state reset simulation. The keep-outs are judged only once the cells
 # are legalized.
 
-CI_STEPS := signoff-function signoff-eco-bench flow-check-global flow-check-place signoff-early check-floorplan check-scan check-reset
+CI_STEPS := signoff-function signoff-eco-bench signoff-clock-lock flow-check-global flow-check-place signoff-early check-floorplan check-scan check-reset
 
 ci:
 	@passed=0; failed=0; start=$$(date +%s); \
