@@ -347,24 +347,32 @@ eco-fanout: $(BUILD)/7_fanout.gds
 # ---------------------------------------------------------------------------
 # Release 1.2 clock ECO on the routed block
 # ---------------------------------------------------------------------------
-# Clock nets with a pin over the slew limit get clock buffers beside their
-# loads on the release 1.1 database. Only the changed nets are routed again.
-# Threshold-voltage swaps then restore the setup margin, and the result is
-# timed at SS, TT and FF in both modes, with the slew of every pin of the
-# tree, before and after.
+# Clock nets with a pin over the slew limit are repaired on the release 1.1
+# database: drivers moved toward their loads, clones of a driver for loads
+# far from it, and a buffer beside the clock pin. Only the changed nets are
+# routed again. Hold is then repaired with buffers on the extraction of the
+# new tree, routed the same way, and threshold-voltage swaps restore the
+# setup margin. The result is timed at SS, TT and FF in both modes, with
+# the slew of every pin of the tree, before and after.
 
-$(BUILD)/clock.sum: $(BUILD)/7_fanout.odb flow/eco_clock.py flow/eco_clock.tcl $(LOADER) FORCE
+$(BUILD)/clock.sum: $(BUILD)/7_fanout.odb flow/eco_clock.py flow/eco_clock.tcl flow/eco_route.tcl $(LOADER) FORCE
 	$(stamp)
 
 $(BUILD)/8_1_routed.odb: $(BUILD)/clock.sum
-	$(call run,$(PINNED) $(ODB_PY) flow/eco_clock.py $(BUILD)/7_fanout.odb,8_1_routed)
+	$(call run,$(PINNED) python3 flow/eco_clock.py $(BUILD)/7_fanout.odb,8_1_routed)
 
-$(BUILD)/clock_vt.sum: $(BUILD)/8_1_routed.odb flow/eco_clock_vt.tcl $(LOADER) FORCE
+$(BUILD)/clock_repair.sum: $(BUILD)/8_1_routed.odb flow/eco_clock_repair.tcl flow/eco_route.tcl $(LOADER) FORCE
+	$(stamp)
+
+$(BUILD)/8_2_routed.odb: $(BUILD)/clock_repair.sum
+	$(call run,$(PINNED) $(OPENROAD) flow/eco_clock_repair.tcl,8_2_repair)
+
+$(BUILD)/clock_vt.sum: $(BUILD)/8_2_routed.odb flow/eco_clock_vt.tcl $(LOADER) FORCE
 	$(stamp)
 
 $(BUILD)/8_clock.odb: $(BUILD)/clock_vt.sum
-	$(call run,env ECO_VT_STEP=choose $(PINNED) $(OPENROAD) flow/eco_clock_vt.tcl,8_2_choose)
-	$(call run,env ECO_VT_STEP=apply $(PINNED) $(OPENROAD) flow/eco_clock_vt.tcl,8_2_apply)
+	$(call run,env ECO_VT_STEP=choose $(PINNED) $(OPENROAD) flow/eco_clock_vt.tcl,8_3_choose)
+	$(call run,env ECO_VT_STEP=apply $(PINNED) $(OPENROAD) flow/eco_clock_vt.tcl,8_3_apply)
 
 CLOCK_CHECKED := flow/eco_clock_check.tcl scripts/clock_slews.tcl flow/icg_liberty.tcl flow/config.tcl \
                  constraints/func.sdc constraints/shift.sdc constraints/clock_tree.sdc

@@ -4,7 +4,7 @@
 
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage $build/8_1_routed.odb
+load_stage $build/8_2_routed.odb
 
 set block [ord::get_db_block]
 set step  $::env(ECO_VT_STEP)
@@ -20,7 +20,7 @@ set step  $::env(ECO_VT_STEP)
 
 if {$step eq "choose"} {
     dict for {corner name} $corners {
-        read_spef -corner $corner $build/8_1_routed.spef
+        read_spef -corner $corner $build/8_2_routed.spef
     }
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
@@ -38,7 +38,7 @@ if {$step eq "choose"} {
     repair_timing -setup -sequence vt_swap -setup_margin 3 -repair_tns 100
     report_worst_slack -max -digits 1
 
-    set handle [open $build/8_2_swaps.txt w]
+    set handle [open $build/8_3_swaps.txt w]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
@@ -54,7 +54,7 @@ if {$step eq "choose"} {
 # Application
 # ---------------------------------------------------------------------------
 
-set handle [open $build/8_2_swaps.txt]
+set handle [open $build/8_3_swaps.txt]
 set swaps [split [string trim [read $handle]] \n]
 close $handle
 
@@ -89,4 +89,4 @@ if {$open_nets} {
 global_connect
 write_db  $build/8_clock.odb
 write_def $build/8_clock.def
-file copy -force $build/8_1_routed.spef $build/8_clock.spef
+file copy -force $build/8_2_routed.spef $build/8_clock.spef

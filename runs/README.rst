@@ -35,4 +35,5 @@ not produce the figure.
    11  Flag copies, routing try     ECO       —         —          —         —        2,040 —           011_fanout_eco
    11  Flag copies, kept guides     ECO       −30.1     —          +3.8      —        0     —           011_fanout_eco
    11  Flag copies, Vt swaps        sign-off  +3.0      0          +4.6      0        0     —           011_fanout_eco
+   12  Release 1.0, clean checkout  sign-off  +3.1      0          +7.8      0        0     12,579      012_clean_rebuild
    === ============================ ========= ========= ========== ========= ======== ===== =========== ==================

@@ -1,0 +1,89 @@
+# ===========================================================================
+# eco_route.tcl : fill, incremental routing and extraction of an ECO
+# ===========================================================================
+# Shared by the steps of the clock ECO of release 1.2. The caller has
+# opened an incremental global route before its edits; these procedures
+# close it, give the changed nets new wires and extract the result.
+
+# Fill and supplies for every free site
+proc eco_fill {} {
+    global flavours
+    set fill_cells {}
+    foreach flavour $flavours {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fill_cells ${cell}_ASAP7_75t_$flavour
+        }
+    }
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+}
+
+proc eco_clear_wires {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "net $name is not in the block"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+# Only the changed nets lose their wires. Every other net keeps its wires
+# and its guides, and the router leaves it as it is unless a new wire
+# conflicts with it. The router can stop with DRT-1231 on a pin without
+# access point on a net that was not touched. That net loses its wires too
+# and the route runs again, once. Should that fail as well, the block is
+# routed again on the kept guides, as the release 1.1 ECO does, and the
+# reason is returned with the way the block was routed.
+proc eco_route {stage changed} {
+    global build
+    set block [ord::get_db_block]
+    global_route -end_incremental
+    eco_clear_wires $changed
+    puts "nets routed again: [llength $changed]"
+
+    set command [list detailed_route \
+        -output_drc $build/reports/${stage}_drc.rpt \
+        -drc_report_iter_step 10 \
+        -verbose 1]
+    set routing "incremental"
+    if {[catch $command message]} {
+        puts "detailed route stopped: $message"
+        set nets {}
+        foreach {match inst pin} [regexp -all -inline {No access point for (\S+)/(\S+)} $message] {
+            set cell [$block findInst $inst]
+            if {$cell eq "NULL"} continue
+            set term [$cell findITerm $pin]
+            if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+                lappend nets [[$term getNet] getName]
+            }
+        }
+        if {[llength $nets]} {
+            puts "nets without access point lose their wires: [lsort -unique $nets]"
+            eco_clear_wires [lsort -unique $nets]
+            set routing "incremental, second try"
+        } else {
+            set routing "whole block on the kept guides, after: $message"
+            foreach net [$block getNets] {
+                if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        puts "routing: $routing"
+        eval $command
+    }
+    check_antennas
+    return $routing
+}
+
+proc eco_extract {spef} {
+    global platform
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+}
