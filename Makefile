@@ -234,32 +234,37 @@ gds: $(BUILD)/6_final.gds
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
-# Each timing model is written in a session with its own corner alone.
+# Each timing model is written in a session with its own corner alone. The
+# views come from the release 1.2 database; VIEW_STAGE=7_fanout gives those
+# of release 1.1.
 
-$(BUILD)/views.sum: $(BUILD)/8_clock.odb $(BUILD)/8_clock.spef flow/views.tcl flow/icg_liberty.tcl $(LOADER) constraints/shift.sdc FORCE
+VIEW_STAGE ?= 8_clock
+VIEWS    := env VIEW_STAGE=$(VIEW_STAGE)
+
+$(BUILD)/views.sum: $(BUILD)/$(VIEW_STAGE).odb $(BUILD)/$(VIEW_STAGE).spef flow/views.tcl flow/icg_liberty.tcl $(LOADER) constraints/shift.sdc FORCE
 	$(stamp)
 
 $(BUILD)/views/pimc.lef: $(BUILD)/views.sum
-	$(call run,$(PINNED) $(OPENROAD) flow/views.tcl,views)
+	$(call run,$(VIEWS) $(PINNED) $(OPENROAD) flow/views.tcl,views)
 
 $(BUILD)/views/pimc_SS.lib: $(BUILD)/views.sum
-	$(call run,env VIEW_CORNER=slow $(PINNED) $(OPENROAD) flow/views.tcl,views_SS)
+	$(call run,$(VIEWS) VIEW_CORNER=slow $(PINNED) $(OPENROAD) flow/views.tcl,views_SS)
 
 $(BUILD)/views/pimc_FF.lib: $(BUILD)/views.sum
-	$(call run,env VIEW_CORNER=fast $(PINNED) $(OPENROAD) flow/views.tcl,views_FF)
+	$(call run,$(VIEWS) VIEW_CORNER=fast $(PINNED) $(OPENROAD) flow/views.tcl,views_FF)
 
 # Every view is read back in a fresh session by the tool that will use it,
 # the abstract with the technology LEF alone, so that a view that can't be
 # read fails the target.
 views: $(BUILD)/views/pimc.lef $(BUILD)/views/pimc_SS.lib $(BUILD)/views/pimc_FF.lib
-	$(call run,env VIEW_CHECK=abstract $(OPENROAD) flow/views_check.tcl,views_check_abstract)
+	$(call run,$(VIEWS) VIEW_CHECK=abstract $(OPENROAD) flow/views_check.tcl,views_check_abstract)
 	@tail -1 $(LOGS)/views_check_abstract.log
-	$(call run,env VIEW_CHECK=func $(PINNED) $(OPENROAD) flow/views_check.tcl,views_check_func)
+	$(call run,$(VIEWS) VIEW_CHECK=func $(PINNED) $(OPENROAD) flow/views_check.tcl,views_check_func)
 	@tail -1 $(LOGS)/views_check_func.log
-	$(call run,env VIEW_CHECK=shift $(PINNED) $(OPENROAD) flow/views_check.tcl,views_check_shift)
+	$(call run,$(VIEWS) VIEW_CHECK=shift $(PINNED) $(OPENROAD) flow/views_check.tcl,views_check_shift)
 	@tail -1 $(LOGS)/views_check_shift.log
 
-pins: $(BUILD)/8_clock.odb scripts/pin_table.py
+pins: $(BUILD)/$(VIEW_STAGE).odb scripts/pin_table.py
 	$(ODB_PY) scripts/pin_table.py $< doc/pins.rst "$(RUN)"
 
 # ---------------------------------------------------------------------------

@@ -300,3 +300,54 @@ them. The design was not changed for any of them.
        beside a copy of the true byte, found the two equal at all 1,974
        reads after reset, 48 of them with byte 3 other than sign bits.
        Sign-off's proof of the mutant did not finish.
+
+3 Layout findings of release 1.2
+================================
+
+The review of release 1.1 found three weaknesses of the layout and its
+flow. Release 1.2 takes them up; the table gives the state at the commit
+that the README names.
+
+.. list-table:: Layout findings
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The sign-off holds the clock slew limit at the flip-flop clock pins
+       only and the constraints set no limit on the clock path, so the
+       inner pins of the tree went unchecked: 88.0 ps at SS on the
+       release 1.1 database, 71 pins over 60 ps.
+     - serious
+     - ``constraints/clock_tree.sdc`` limits the clock path to 60 ps in
+       both modes of release 1.2, and the clock ECO repairs the trunk
+       nets (integration notes, section 13).
+     - ``scripts/clock_slews.tcl`` with the limit, in ``make eco-clock``
+       and ``make signoff``; the sign-off's electrical check with the
+       release 1.2 constraints. Open until release 1.2 passes
+       (run records 014 on).
+   * - L2
+     - ``make check-balance`` and ``make checks`` judged the stage
+       balance on the placed database (190.4 ps on run 9), a target that
+       the specification sets on the routed design, so ``make checks``
+       failed where the routed design meets it.
+     - minor
+     - The balance is judged on the newest routed database, release 1.2's
+       ``8_clock.odb`` with its extraction; the placed figure stays a
+       trend in the run records.
+     - ``make check-balance``; ``scripts/check_balance.py`` in each
+       release's steps of ``make signoff``
+   * - L3
+     - ``make signoff`` built release 1.1 only after release 1.0's
+       sign-off and checks, and the 1.1 ECO routed the whole block, so on
+       a slow day release 1.1 did not pass within a session (run 12).
+     - minor
+     - ``make signoff`` runs the chain of builds with each release's
+       sign-off beside it as soon as its database exists, and the release
+       1.2 ECO routes only its changed nets.
+     - One-piece ``make signoff`` from an empty folder: not yet run
+       (run 13 ran releases 1.0 and 1.1 so, without release 1.2)

@@ -428,6 +428,13 @@ gives the slowest edge of each group (run 9).
    Buffer and clock-gate inputs (2,388)    Project report   93.3    86.1    82.6
    ======================================= ================ ======= ======= =======
 
+The TT and FF columns of the project report in this table were read in
+a session that read the SPEF once for all corners, which keeps the pin
+capacitances of the first corner, so they read low. The report of
+release 1.2 reads the SPEF for each corner, and so does the release 1.2
+ECO check; the release 1.1 ECO check (``flow/eco_fanout_check.tcl``)
+still shares one read, and its TT and FF figures have the same weakness.
+
 The project's report gives 45.7 ps at TT for its sinks, the flip-flops
 and SRAMs together. That figure is the clock pin of
 ``u_history/u_sram_a1``, and the flip-flops read 28.2 ps. The sign-off
@@ -644,3 +651,65 @@ run 11.
 The hold slack at FF is 4.6 ps, 3.2 ps less than in release 1.0, after
 the second detailed route of the whole block. The views of release 1.1
 passed their read-back in both modes (``make views``, run 11).
+
+13 Release 1.2
+==============
+
+13.1 Cause of the slow trunk edges
+----------------------------------
+
+The sign-off holds the clock-slew limit of 60 ps at the flip-flop clock
+pins, and the constraints of releases 1.0 and 1.1 set no limit on the
+clock path, so nothing held the inner pins of the tree. On the release
+1.1 database twelve nets of the tree read over 60 ps at SS on the flow's
+extraction (run 14, ``build/pimc/reports/8_clock_before.rpt``):
+
+.. table:: Tree nets over 60 ps at SS on the release 1.1 database (run 14)
+
+   ======================== =============== ========== ===== =========
+   Net                      Driver          Wire (µm)  Loads SS (ps)
+   ======================== =============== ========== ===== =========
+   clknet_3_4_0_clk_regs    BUFx12          142.7      12    88.0
+   clknet_3_2_0_clk_regs    BUFx12          124.7      12    86.5
+   clknet_3_3_0_clk_regs    BUFx12          155.4      9     86.0
+   clknet_3_6_0_clk         BUFx12          127.4      14    81.6
+   clknet_3_7_0_clk         BUFx12          144.6      12    79.7
+   clknet_3_1_0_clk         BUFx12          136.2      10    77.9
+   clk (port net)           constraints'    35.7       2     68.7
+                            BUFx2_R
+   clknet_3_5_0_clk         BUFx12          116.6      9     63.6
+   clknet_3_2_0_clk         BUFx12          118.3      9     62.8
+   clknet_3_5_0_clk_regs    BUFx12          108.4      8     62.3
+   clknet_3_7_0_clk_regs    BUFx12          168.1      6     61.8
+   clknet_3_0_0_clk_regs    BUFx12          89.4       10    60.4
+   ======================== =============== ========== ===== =========
+
+The project's clock-slew report reads 88.0, 83.2 and 83.2 ps at SS, TT
+and FF at the buffer inputs of the same database, with 71 pins over
+60 ps at one corner or more, in both modes (run 13).
+
+Every one but the port's net is a net of the third level of the two
+trees (``clk`` and ``clk_regs``). The tree builder left the third-level
+buffers at the branching points of the level above, two or four at one
+spot, and each drives leaf buffers spread over 60 to 120 µm of the
+strip. The edge repair of the clock-tree stage (``flow/clock_slew.tcl``)
+touches leaf nets only and left every trunk net as the builder made it.
+The port's net is slow because the constraints drive every input,
+``clk`` included, with a ``BUFx2_ASAP7_75t_R``, and its two loads lie
+36 µm of wire from the pin.
+
+13.2 Repair in a new build
+--------------------------
+
+The change to the clock-tree stage that would keep the trunk within the
+limit in a new build is to run the same repair there that release 1.2
+runs as an ECO: after ``clock_tree_synthesis`` and before the leaf
+repair, move each trunk driver that stands apart from its loads to their
+centre, give loads too far apart for one driver a clone of it, and put a
+buffer beside the clock pin, judged on the placement estimate with
+``set_max_transition 60 -clock_path`` read, so that the builder's
+balancing and the timing repair after it see the final tree. The tree
+builder's own options (``-sink_clustering_max_diameter`` and
+``-distance_between_buffers``) would shorten the leaf and trunk wires as
+well. Neither was tried in a build: releases 1.0 and 1.1 must stay
+buildable to their recorded figures, so their stages are unchanged.

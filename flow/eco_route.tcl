@@ -35,10 +35,35 @@ proc eco_clear_wires {names} {
 # Only the changed nets lose their wires. Every other net keeps its wires
 # and its guides, and the router leaves it as it is unless a new wire
 # conflicts with it. The router can stop with DRT-1231 on a pin without
-# access point on a net that was not touched. That net loses its wires too
-# and the route runs again, once. Should that fail as well, the block is
-# routed again on the kept guides, as the release 1.1 ECO does, and the
-# reason is returned with the way the block was routed.
+# access point on a net that was not touched; it prints the pin in its
+# log, not in the error, so the route's messages are kept in a file and
+# read for it. That net loses its wires too and the route runs again,
+# once. Should that fail as well, or name no pin, the block is routed
+# again on the kept guides, as the release 1.1 ECO does, and the reason is
+# returned with the way the block was routed.
+
+proc eco_blocked_nets {messages} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $messages] {
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set term_name [string range $pin [expr {$slash + 1}] end]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "DRT-1231 names $pin, which is not in the block"
+        }
+        set term [$inst findITerm $term_name]
+        if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+            lappend nets [[$term getNet] getName]
+        }
+    }
+    return [lsort -unique $nets]
+}
+
 proc eco_route {stage changed} {
     global build
     set block [ord::get_db_block]
@@ -50,32 +75,31 @@ proc eco_route {stage changed} {
         -output_drc $build/reports/${stage}_drc.rpt \
         -drc_report_iter_step 10 \
         -verbose 1]
+    set messages $build/reports/${stage}_route.log
     set routing "incremental"
-    if {[catch $command message]} {
+    if {[catch {tee -file $messages $command} message]} {
         puts "detailed route stopped: $message"
-        set nets {}
-        foreach {match inst pin} [regexp -all -inline {No access point for (\S+)/(\S+)} $message] {
-            set cell [$block findInst $inst]
-            if {$cell eq "NULL"} continue
-            set term [$cell findITerm $pin]
-            if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-                lappend nets [[$term getNet] getName]
-            }
-        }
+        set handle [open $messages]
+        set nets [eco_blocked_nets [read $handle]]
+        close $handle
+        set failed 1
         if {[llength $nets]} {
-            puts "nets without access point lose their wires: [lsort -unique $nets]"
-            eco_clear_wires [lsort -unique $nets]
-            set routing "incremental, second try"
-        } else {
-            set routing "whole block on the kept guides, after: $message"
+            puts "nets without access point lose their wires: $nets"
+            eco_clear_wires $nets
+            set routing "incremental, second try after $message on [join $nets {, }]"
+            puts "routing: $routing"
+            set failed [catch {tee -file $messages $command} message]
+        }
+        if {$failed} {
+            set routing "whole block on the kept guides, after: $routing: $message"
+            puts "routing: $routing"
             foreach net [$block getNets] {
                 if {![$net isSpecial] && [$net getWire] ne "NULL"} {
                     odb::dbWire_destroy [$net getWire]
                 }
             }
+            eval $command
         }
-        puts "routing: $routing"
-        eval $command
     }
     check_antennas
     return $routing

@@ -51,4 +51,4 @@ Not done
 Release 1.1 was not built and not signed off in this run. The time of
 release 1.0 alone, almost six hours, led to the arrangement of
 ``make signoff`` in release 1.2, where the later sign-offs run beside
-the chain of builds (run 13).
+the chain of builds (run records 013 and 014).

@@ -27,14 +27,27 @@ gds   = "$build/8_clock.gds"
 # ---------------------------------------------------------------------------
 # Release 1.1 layout
 # ---------------------------------------------------------------------------
-# The ECO adds clock buffers on the trunk nets, hold buffers where the new
-# latencies need them, and threshold-voltage swaps. Buffers count as logic
-# that may change, so the logic is kept. The clock tree gains its new
-# buffers and base_layers their cells, so both are left out with netlist.
+# The ECO adds clock buffers (clones of trunk drivers and one beside the
+# clock pin), moves trunk drivers toward their loads, adds hold buffers
+# where the new latencies need them, and swaps threshold voltages. Buffers
+# count as logic that may change, so the logic is kept. The clock tree
+# gains its new buffers and base_layers their cells, so both are left out
+# with netlist. The placement of every start cell is kept except the
+# drivers that flow/eco_clock.py moves, listed below as its change list
+# ($build/8_clock_changes.txt) gives them.
 
 [frozen]
 start  = "$build/7_fanout.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "logic"]
+except = [
+    "clkbuf_0_clk", "clkbuf_0_clk_regs",
+    "clkbuf_1_1_0_clk", "clkbuf_1_0_0_clk_regs", "clkbuf_1_0_1_clk_regs", "clkbuf_1_1_1_clk_regs",
+    "clkbuf_3_1_0_clk", "clkbuf_3_2_0_clk", "clkbuf_3_5_0_clk", "clkbuf_3_6_0_clk", "clkbuf_3_7_0_clk",
+    "clkbuf_3_0_0_clk_regs", "clkbuf_3_2_0_clk_regs", "clkbuf_3_3_0_clk_regs", "clkbuf_3_4_0_clk_regs",
+    "clkbuf_3_5_0_clk_regs",
+    "clkbuf_sram_u_history_u_sram_a1_u_macro",
+]
+reason = "clock-tree drivers that stood apart from their loads, moved to the centre of their loads by the release 1.2 clock ECO so that every pin of the tree meets the 60 ps clock-path slew limit"
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -17,7 +17,9 @@ from the GDS and DEF: cells coloured by unit, the four history SRAMs at
 the west end and the covariance SRAM of the tracker at the east, on the
 south edge. `doc/layout_placed.png` shows run 5's placement.*
 
-**Status: release 1.1, SIGNOFF PASS, every project check passing.**
+**Status: release 1.1, SIGNOFF PASS, every project check passing.
+Release 1.2 (every pin of the clock tree within the 60 ps clock-path
+slew limit) is in progress and not signed off; see below.**
 Release 1.1 is release 1.0 with the history-flag fanout fix applied as a
 scripted ECO on the routed release 1.0 database (run 11). Its sign-off
 (`signoff/pimc_eco.toml`, the same locked limits and a `[frozen]` table
@@ -25,7 +27,11 @@ on the release 1.0 database) gave SIGNOFF PASS with 29 checks passing,
 and every project script passes on its database, fanout included: no
 pipeline register drives more than 24 loads, where release 1.0 has four
 at 36. The figures below come from run 11, built with the flow and ECO
-scripts of commit 4259226, which later commits leave unchanged.
+scripts of commit 4259226, which later commits leave unchanged. Run 13
+rebuilt both releases from an empty build folder on a new machine
+(commit fe51fde, same stages) and their sign-offs again gave SIGNOFF
+PASS: 28 checks for release 1.0 and 29 for release 1.1, each with the
+project's checks as listed below.
 
 Release 1.0 is the RTL and flow of commit 6172401, unchanged since. It
 was rebuilt in run 11 by one `make` from an empty build folder (10,533 s
@@ -44,6 +50,32 @@ ECO then failed equivalence on a pre-route check and was stopped, and
 the second `make signoff` (commit 4259226) rebuilt nothing of release 1.0
 and ran the ECO and both sign-offs in 4,509 s, the ECO stage on 10 pinned
 threads (run record 011).
+
+### Release 1.2, in progress
+
+The sign-off holds the clock-slew limit at the flip-flop clock pins, and
+on the release 1.0 and 1.1 databases twelve nets of the clock tree read
+over 60 ps at SS, up to 93.3 ps (integration notes, section 13).
+Release 1.2 adds a clock-path transition limit of 60 ps in both modes
+(`constraints/clock_tree.sdc`) and repairs the tree as an ECO on the
+release 1.1 database: `flow/eco_clock.py` moves trunk drivers to the
+centre of their loads, clones drivers for loads far apart and puts a
+buffer beside the clock pin, choosing its edits in rounds on the
+placement estimate; the changed nets are routed incrementally, hold is
+repaired with buffers (`flow/eco_clock_repair.tcl`) and setup with
+threshold-voltage swaps (`flow/eco_clock_vt.tcl`), and
+`flow/eco_clock_check.tcl` and `scripts/clock_slews.tcl` judge the
+result at SS, TT and FF in both modes.
+
+Run 14 made the edits on the release 1.1 database of run 13: ten buffers
+added and seventeen drivers moved, after which no tree net read over
+54 ps on the placement estimate. Their incremental detailed route was
+still converging at this commit (2,250 router violations after the first
+pass, 1,778 after the second, about 16 minutes a pass on 8 threads), so
+release 1.2 has no routed result, no sign-off and no views yet, and the
+hand-off is release 1.1 (`make views VIEW_STAGE=7_fanout`). The
+one-piece `make signoff` of all three releases has not been run. Run
+record 014 gives the figures so far.
 
 ## Targets and results
 
@@ -128,19 +160,41 @@ threshold-voltage swaps take any path left under 3 ps of setup slack,
 and `flow/eco_fanout_check.tcl` times the result at SS, TT and FF in
 both modes and fails on any violation, before `7_fanout.gds` is written.
 
-`make signoff` rebuilds release 1.0, then runs its sign-off beside the
-release 1.1 ECO and the ECO's sign-off, each recorded in
-`runs/signoff.csv`, and after each the project's own
-clock-slew report and fanout, stage-balance, SLVT, floorplan, scan shift
-and reset checks. Every step runs, and the target fails if one failed,
-except the fanout checks of release 1.0, which print as its known miss.
-`make release` compares both configurations with the committed records
-without writing them (`make release-1.0` and `make release-1.1` alone).
-`make views` writes the hand-off views of release 1.1 (LEF, SS and FF
+Release 1.2 then runs the clock ECO on the release 1.1 database
+(`make eco-clock`): its edits and incremental route (`8_1_routed.odb`),
+hold repair and a second incremental route (`8_2_routed.odb`),
+threshold-voltage swaps (`8_clock.odb`), the checks of both modes before
+and after, and `8_clock.gds`.
+
+`make signoff` runs the chain of builds (release 1.0, the release 1.1
+ECO, the release 1.2 ECO) and beside it, as soon as each database
+exists, that release's sign-off, recorded in `runs/signoff.csv`, and the
+project's own clock-slew report and fanout, stage-balance, SLVT,
+floorplan, scan shift and reset checks on it; its critical path is the
+chain and the release 1.2 sign-off. Every step runs, and the target
+fails if one failed, except the fanout checks of release 1.0, which
+print as its known miss; on release 1.2 the clock-slew report is judged
+against 60 ps at every pin of the tree. From an empty build folder the
+chain took 8,698 s to the release 1.0 GDS and about 3,750 s more for the
+release 1.1 ECO in run 13 (a normal day on this class of machine, 8
+pinned threads), and 21,230 s for release 1.0 alone in run 12 (a slow
+day), whose release 1.1 ECO had not ended after 9,389 s. Expect about
+4 hours to the release 1.1 sign-off on a normal day and over 10 hours on
+a slow one, with the release 1.2 ECO and its sign-off on top;
+its time is not yet measured, and its incremental route alone took over
+30 minutes in run 14. Run 13's `make -j 2 signoff-release signoff-eco`
+took 13,852 s in all, the release 1.1 sign-off included.
+`make release` compares every configuration with the committed records
+without writing them (`make release-1.0`, `make release-1.1` and
+`make release-1.2` alone).
+`make views` writes the hand-off views of release 1.2 (LEF, SS and FF
 Liberty, netlist, SPEF, SDC for both modes) into `build/pimc/views` and
-reads each one back. `make pins` writes the pin tables of
-`doc/pins.rst`, and `make eco-history` proves the patched history unit
-equivalent to the frozen one.
+reads each one back; `make views VIEW_STAGE=7_fanout` writes those of
+release 1.1. `make pins` writes the pin tables of `doc/pins.rst` from the
+same database, and `make eco-history` proves the patched history unit
+equivalent to the frozen one. `make checks` judges the stage balance on
+the newest routed database (release 1.2), since the specification sets
+that target on the routed design.
 
 Release 1.0 is the RTL and flow of commit 6172401, which later commits
 leave unchanged; `make gds` at any later commit rebuilds the same
