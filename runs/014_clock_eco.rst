@@ -94,7 +94,15 @@ with DRT-1231 on ``u_tx/tx_sample[123]$_DFF_P_/SI`` (net ``net3938``,
 which the ECO did not touch), as the tool notes describe. The stage's
 retry looked for the pin in the error's text, where the router does not
 print it, found none, and fell back to the route of the whole block on
-the kept guides, which was still running at this commit. The retry now
+the kept guides. That route went as the release 1.1 ECO's had, pass by
+pass::
+
+   pass 0   17,028 violations
+   pass 1    3,462 violations
+   pass 2    2,613 violations
+
+and it was still running, in its fourth pass and about an hour in, at
+this commit. The retry now
 reads the pin from the router's messages (``flow/eco_route.tcl``, same
 commit); on this message and the release 1.1 database it names
 ``net3938``, and on a pin that is not in the block it fails.
@@ -133,3 +141,25 @@ that estimate went from −4.0 to −40.5 ps (7 to 54 failing endpoints) and
 the worst hold slack stayed at −26 ps with 417 failing endpoints instead
 of 152. The ECO therefore needs the hold repair and the setup swaps that
 follow it, and the shift of whole branches is its main cost.
+
+Findings
+========
+
+- The incremental route of 36 clock nets is not local on this block: each
+  pass of the router walks the whole block (about 16 minutes on 8
+  threads), and 2,250 violations after the first pass show that the
+  moved drivers and their double-spaced clock wires disturb many
+  neighbours. Even without DRT-1231 the stage would take about as long
+  as a route of the whole block, so the one-piece ``make signoff`` grows
+  by an hour or more with each routed step of the clock ECO, not by
+  minutes. Fewer edits (the port buffer and the third-level moves
+  alone), or moves that keep clear of the densest rows, are the next
+  things to try.
+- The edits shift whole branches of the tree by tens of picoseconds
+  (placement estimate, above), so the latency of release 1.1 is not
+  kept, and the hold repair after the route adds another routed step.
+- The in-session estimate of OpenROAD did not follow the edits of the
+  Python database API for every net (readings of nets whose loads had
+  changed stayed at their old values), which is why each round runs in a
+  fresh session. The cause was not found; a move and a clone in a small
+  script were followed correctly.

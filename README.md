@@ -69,11 +69,16 @@ result at SS, TT and FF in both modes.
 
 Run 14 made the edits on the release 1.1 database of run 13: ten buffers
 added and seventeen drivers moved, after which no tree net read over
-54 ps on the placement estimate. Their incremental detailed route was
-still converging at this commit (2,250 router violations after the first
-pass, 1,778 after the second, about 16 minutes a pass on 8 threads), so
-release 1.2 has no routed result, no sign-off and no views yet, and the
-hand-off is release 1.1 (`make views VIEW_STAGE=7_fanout`). The
+54 ps on the placement estimate. Their incremental detailed route walked
+the whole block in each pass (2,250 router violations after the first
+pass, 1,778 after the second, about 16 minutes a pass on 8 threads) and
+then stopped with DRT-1231 on an untouched net; the stage's retry missed
+the pin's name, which the router prints only in its log, and fell back
+to the route of the whole block, which was still running at this commit
+(2,613 violations after its third pass). The retry now reads the
+router's messages. Release 1.2 therefore has no routed result, no
+sign-off and no views yet, and the hand-off is release 1.1
+(`make views VIEW_STAGE=7_fanout`). The
 one-piece `make signoff` of all three releases has not been run. Run
 record 014 gives the figures so far.
 
@@ -88,6 +93,7 @@ same sign-off run, on the patched RTL.
 | Clock at SS with 5% OCV | 889 ps, setup WNS ≥ 0 | +3.0 ps (func, SS) | run 11, sign-off, slack |
 | Hold | ≥ 0 at SS, TT and FF | +4.6 ps at FF, +11.7 ps at TT, +19.4 ps at SS | run 11, sign-off, slack |
 | Clock slew at TT | ≤ 60 ps | 32.9 ps at the flip-flop clock pins | run 11, sign-off, clocks |
+| Clock slew at every pin of the tree (release 1.2) | ≤ 60 ps at SS, TT and FF | open: 88.0, 83.2 and 83.2 ps at SS, TT and FF on the release 1.1 database, 71 pins over | run 13, `clock_slews.tcl` |
 | Port register skew | ≤ 44.45 ps | 20.5 ps | run 11, sign-off, clocks |
 | Data slew and capacitance | Liberty limits | 0 pins over | run 11, sign-off, electrical |
 | Throughput per antenna | ≥ 245.76 MSPS | 281.21 MSPS | bench `workload` |
@@ -144,6 +150,9 @@ placement, `signoff run --early` on the placed database, the floorplan
 and scan check, the scan shift simulation of the eight chains
 (`scripts/scan_shift.py`) and the four-state reset simulation
 (`scripts/reset_x.py`, Icarus).
+
+`.ci/run` in a clean clone of commit ea86ce7 with an empty build folder
+and an empty HOME passed its nine steps in 756 s.
 
 `make` builds every stage from the committed files into `build/pimc`,
 saving a database after each stage; a stage reruns when the content of
