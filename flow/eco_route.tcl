@@ -98,8 +98,21 @@ proc eco_route {stage changed} {
                     odb::dbWire_destroy [$net getWire]
                 }
             }
-            eval $command
+            tee -file $messages $command
         }
+    }
+
+    # A route that ends with violations fails the stage. Run 14's route of
+    # the whole block stopped with 1,778 of them, which no pass reduced.
+    set handle [open $messages]
+    set counts [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
+    close $handle
+    if {![llength $counts]} {
+        error "$messages gives no violation count"
+    }
+    set left [lindex $counts end]
+    if {$left > 0} {
+        error "detailed route ($routing) ended with $left violations"
     }
     check_antennas
     return $routing

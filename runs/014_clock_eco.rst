@@ -101,8 +101,14 @@ pass::
    pass 1    3,462 violations
    pass 2    2,613 violations
 
-and it was still running, in its fourth pass and about an hour in, at
-this commit. The retry now
+and then stayed at 1,778 violations in every later pass until the
+router gave up, 6,847 s after the stage began. The stage did not check
+the count and wrote ``8_1_routed.odb`` and its extraction with 1,778
+violations; it now fails on any violation left (``flow/eco_route.tcl``).
+The first, incremental route had also stood at 1,778 after its second
+pass, so these violations come from the edits' placement, not from the
+way the block was routed; their place was not read before landing. The
+retry now
 reads the pin from the router's messages (``flow/eco_route.tcl``, same
 commit); on this message and the release 1.1 database it names
 ``net3938``, and on a pin that is not in the block it fails.
@@ -123,15 +129,44 @@ failed as it should, with exit status 1::
 The unmodified release 1.1 database fails the limit as well (88.0 ps at
 SS, 71 pins over at one corner or more, run 13).
 
+After the edits, on the extraction of that route
+==================================================
+
+The clock-slew report with the limit of 60 ps on ``8_1_routed.odb``
+passed in both modes; mode ``shift`` reads the same edges:
+
+.. table:: Slowest clock edge by group of pins, before and after the edits (run 14)
+
+   ================================ ======================= =======================
+   Pins                             Release 1.1 SS/TT/FF    After edits SS/TT/FF
+   ================================ ======================= =======================
+   Flip-flop clock pins             43.4 / 32.9 / 28.0      42.5 / 32.2 / 27.3
+   SRAM clock pins                  53.5 / 43.5 / 40.8      53.3 / 43.3 / 38.5
+   Buffer and inverter inputs       88.0 / 83.2 / 83.2      56.7 / 47.3 / 43.9
+   Clock-gate inputs                52.2 / 40.7 / 35.2      51.6 / 40.0 / 34.5
+   Pins over 60 ps                  71                      0 of 10,377
+   ================================ ======================= =======================
+
+Timing on the same extraction moved as the placement estimate foretold
+(scene figures of the report, worst slack)::
+
+               setup SS   hold SS   hold TT   hold FF
+   before        +3.0      +19.4     +11.7     +4.6   ps
+   after        −27.0      −19.0     −21.7    −27.1   ps
+
+The repair stage read 777 hold-failing endpoints (TNS −1,378 ps) and
+setup TNS −668.7 ps there; its hold repair inserted 6 buffers and
+brought the worst hold slack to +10.0 ps on its estimate, and the stage
+was then stopped in its route, since it routed a database with 1,778
+violations. Insertion delay and skew were not read.
+
 Not done at this commit
 =======================
 
-The hold repair (``flow/eco_clock_repair.tcl``), the threshold-voltage
-swaps, the checks of both modes before and after, the clock-slew report
-with the limit on the result, the ``frozen`` figures of the sign-off and
-the release 1.2 sign-off wait for the route. The setup, hold, skew and
-insertion delay before and after at every corner are therefore not yet
-measured on the routed layout.
+A clean route of the edits, the routed hold repair, the
+threshold-voltage swaps, the checks of both modes before and after with
+insertion delay and skew, the ``frozen`` figures of the sign-off and the
+release 1.2 sign-off.
 
 On the release 1.0 clock tree with the placement estimate (5_cts,
 before the tree stage's timing repair), the same edits moved the

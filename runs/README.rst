@@ -38,5 +38,5 @@ not produce the figure.
    12  Release 1.0, clean checkout  sign-off  +3.1      0          +7.8      0        0     12,579      012_clean_rebuild
    13  Release 1.0, new machine     sign-off  +3.1      0          +7.8      0        0     12,579      013_rebuild_new_machine
    13  Release 1.1, new machine     sign-off  +3.0      0          +4.6      0        0     —           013_rebuild_new_machine
-   14  Clock ECO, edits and route   ECO       —         —          —         —        1,778 —           014_clock_eco
+   14  Clock ECO, edits and route   ECO       −27.0     −668.7     −27.1     —        1,778 —           014_clock_eco
    === ============================ ========= ========= ========== ========= ======== ===== =========== ==================

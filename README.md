@@ -68,17 +68,14 @@ threshold-voltage swaps (`flow/eco_clock_vt.tcl`), and
 result at SS, TT and FF in both modes.
 
 Run 14 made the edits on the release 1.1 database of run 13: ten buffers
-added and seventeen drivers moved, after which no tree net read over
-54 ps on the placement estimate. Their incremental detailed route walked
-the whole block in each pass (2,250 router violations after the first
-pass, 1,778 after the second, about 16 minutes a pass on 8 threads) and
-then stopped with DRT-1231 on an untouched net; the stage's retry missed
-the pin's name, which the router prints only in its log, and fell back
-to the route of the whole block, which was still running at this commit
-(2,613 violations after its third pass). The retry now reads the
-router's messages. Release 1.2 therefore has no routed result, no
-sign-off and no views yet, and the hand-off is release 1.1
-(`make views VIEW_STAGE=7_fanout`). The
+added and seventeen drivers moved. On the extraction of their route every
+one of the 10,377 pins of the tree met the limit in both modes (56.7,
+47.3 and 43.9 ps at SS, TT and FF, from 88.0, 83.2 and 83.2 ps), but the
+route ended with 1,778 router violations that no pass removed, and the
+new latencies left setup at −27.0 ps (SS) and hold at −27.1 ps (FF)
+before repair. The stage now fails on any violation left. Release 1.2
+therefore has no clean routed result, no sign-off and no views yet, and
+the hand-off is release 1.1 (`make views VIEW_STAGE=7_fanout`). The
 one-piece `make signoff` of all three releases has not been run. Run
 record 014 gives the figures so far.
 
@@ -93,7 +90,7 @@ same sign-off run, on the patched RTL.
 | Clock at SS with 5% OCV | 889 ps, setup WNS ≥ 0 | +3.0 ps (func, SS) | run 11, sign-off, slack |
 | Hold | ≥ 0 at SS, TT and FF | +4.6 ps at FF, +11.7 ps at TT, +19.4 ps at SS | run 11, sign-off, slack |
 | Clock slew at TT | ≤ 60 ps | 32.9 ps at the flip-flop clock pins | run 11, sign-off, clocks |
-| Clock slew at every pin of the tree (release 1.2) | ≤ 60 ps at SS, TT and FF | open: 88.0, 83.2 and 83.2 ps at SS, TT and FF on the release 1.1 database, 71 pins over | run 13, `clock_slews.tcl` |
+| Clock slew at every pin of the tree (release 1.2) | ≤ 60 ps at SS, TT and FF | open: 88.0, 83.2 and 83.2 ps at SS, TT and FF on the release 1.1 database, 71 pins over; 56.7, 47.3 and 43.9 ps after the run 14 edits, on a route left with 1,778 violations | runs 13 and 14, `clock_slews.tcl` |
 | Port register skew | ≤ 44.45 ps | 20.5 ps | run 11, sign-off, clocks |
 | Data slew and capacitance | Liberty limits | 0 pins over | run 11, sign-off, electrical |
 | Throughput per antenna | ≥ 245.76 MSPS | 281.21 MSPS | bench `workload` |
@@ -190,8 +187,8 @@ pinned threads), and 21,230 s for release 1.0 alone in run 12 (a slow
 day), whose release 1.1 ECO had not ended after 9,389 s. Expect about
 4 hours to the release 1.1 sign-off on a normal day and over 10 hours on
 a slow one, with the release 1.2 ECO and its sign-off on top;
-its time is not yet measured, and its incremental route alone took over
-30 minutes in run 14. Run 13's `make -j 2 signoff-release signoff-eco`
+its time is not yet measured; in run 14 its first routed step took
+6,847 s, almost all of it detailed routing. Run 13's `make -j 2 signoff-release signoff-eco`
 took 13,852 s in all, the release 1.1 sign-off included.
 `make release` compares every configuration with the committed records
 without writing them (`make release-1.0`, `make release-1.1` and
