@@ -4,11 +4,15 @@
 # The stages are found from the netlist. The history SRAMs start the
 # pipeline, each stage is the set of registers first reached through logic
 # from the stage before, and the output port register ends it. A stage's
-# figure is the worst setup slack at the data pins of its registers.
+# figure is the worst setup slack at the data pins of its registers. A
+# database with a clock tree is timed with propagated clocks, as every
+# other step after the tree times it, so each figure holds the skew
+# between the stage's launching and capturing registers.
 
 import re
 import sys
 
+import odb
 from openroad import Design, Tech, Timing
 
 LIMIT_PS        = 133.0
@@ -29,7 +33,30 @@ def tcl(command):
     return design.evalTclString("set result")
 
 
+def has_clock_tree(path):
+    """Whether the clock port drives buffers alone, as it does after the tree."""
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    chip = database.getChip()
+    port = chip.getBlock().findBTerm("clk") if chip else None
+    if port is None or port.getNet() is None:
+        sys.exit(f"{path}: no clock port clk")
+    loads = [iterm.getInst().getMaster().getName() for iterm in port.getNet().getITerms() if iterm.isInputSignal()]
+    if not loads:
+        sys.exit(f"{path}: the clock port drives nothing")
+    tree = all(re.match(r"(BUF|INV)", name) for name in loads)
+    database.destroy(database)
+    return tree
+
+
+clock_tree = has_clock_tree(layout)
+if clock_tree:
+    tcl("set ::clock_tree_built 1")
 tcl(f"source flow/load.tcl; load_stage {layout}")
+propagated = tcl("llength [get_clocks -filter is_propagated]") if clock_tree else "0"
+if clock_tree and propagated == "0":
+    sys.exit("the layout has a clock tree, but its clock is not propagated")
+print(f"clock tree {'found, clocks propagated' if clock_tree else 'not found, clocks ideal'}")
 if parasitics:
     tcl(f"read_spef {parasitics}")
 else:
