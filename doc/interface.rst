@@ -187,7 +187,8 @@ concerned and r the edge of the receive word.
    FRAME_UNPAIRED   h + 13    Frame with no receive word
    FRAME_OVERLAP    h         Frame not run, at its would-be start edge
    RDBK_DROPPED     t_c + 1   Read request without room in the queue
-   SNAP_ABANDONED   h + 13    Snapshot frame with no receive word
+   SNAP_ABANDONED   h + 13    Snapshot frame with no receive word, unless an
+                              initialization started at h to h + 12
    UPDATES          h         Frame that carries a coefficient commit
    RECURSION_CYCLES           Length in cycles of the last covariance
                               recursion, at most 192 at four taps
@@ -410,18 +411,21 @@ The coefficients used by the filter and returned by readback change only
 by a commit, a clear or reset. Reset clears them to zero and clears the
 tracker enable.
 
-With TRK_CTRL bit 0 set, the tracker updates the sources in the order 0,
-1, 2, 3, 0, ... An update takes a snapshot of its source in one frame F,
-the first frame that starts while the snapshot request stands. If frame F
+TRK_R must be set by the rule of specification section 10.2 before
+TRK_CTRL bit 0 is set. With TRK_CTRL bit 0 set, the tracker updates the
+sources in the order 0, 1, 2, 3, 0, ... An update takes a snapshot of its
+source in one frame F, the first frame that starts while the snapshot
+request stands. If frame F
 meets a receive word, the update starts at edge h + 13 of F and latches
 TRK_R and TRK_Q as they stand after edge h + 12. If frame F meets no
 receive word, the snapshot is abandoned and counted at edge h + 13, and
 the next frame that starts at an edge h′ ≥ h + 14 takes it again.
 
 The new coefficients of source s are committed in slot s of frame F + 64,
-the frame of the 64th accepted sample after that of F. They are written
-at edge h + s + 7 of that frame, so sample F + 64 is the first corrected
-sample that uses them, at any pattern of sample gaps. UPDATES counts at
+the 64th frame run after F (the frame of the 64th accepted sample after
+that of F while FRAME_DELAY is steady). They are written at edge
+h + s + 7 of that frame, so sample F + 64 is the first corrected sample
+that uses them, at any pattern of sample gaps. UPDATES counts at
 the start edge of frame F + 64. The snapshot request of the next update
 stands from frame F + 64, and updates follow each other every 64 samples.
 
@@ -458,6 +462,7 @@ and t_r the first edge at which it is high again. The reset must hold
                   ``out_rdbk`` = 0, ``out_data`` = 0. Frames in flight, the
                   readback queue, counters, coefficients, NCO phases, fill
                   count and configuration registers (reset values) cleared.
+                  A write taken at t_a + 1 or t_a + 2 is lost.
                   No word is taken from here to t_r + 2
    t_r + 3        First edge at which ``tx_`` and ``rx_`` take a word (sample
                   word, packet or receive word). The first accepted sample is
@@ -497,9 +502,9 @@ table says so, and the testbench must not check it.
    flight                                h − 1 − D, with D as it stands after edge h − 2, so a
                                          sample's frame can start twice or not at all. A start
                                          blocked by the 4-edge rule is counted in FRAME_OVERLAP
-   Two frame starts fewer than 4 edges   The later frame is not run and is counted at its
-   apart                                 would-be start edge. This follows only from a FRAME_DELAY
-                                         change in flight
+   A frame start fewer than 4 edges      The frame is not run and is counted at its would-be start
+   after the start of the last frame     edge. This follows only from a FRAME_DELAY change in
+   that ran                              flight
    Commit or clear and the filter's      Written at edge h + s + 7 of the frame that carries it.
    read of the bank                      That frame's slot s and all later frames use the new
                                          coefficients, earlier frames the old ones
@@ -524,8 +529,9 @@ table says so, and the testbench must not check it.
    Two read requests back to back        Each is checked against the queue after its own edge,
                                          which holds the earlier request's words. Accepted
                                          responses leave in request order without interleaving.
-                                         At T = 3 two coefficient requests hold six words, and a 
-                                         third request at the next edge is dropped
+                                         At T = 3, while receive words hold the output, two
+                                         coefficient requests hold six words and a third request
+                                         at the next edge is dropped
    TRK_CTRL initialization and a         The update is cancelled and is not committed
    running update
    TRK_CTRL initialization and a         The commit is cancelled. Only a frame that starts at edge

@@ -364,8 +364,8 @@ edge t, starts at edge h = t + 1 + D, where D is ``FRAME_DELAY``. The
 frame address is n's own write address, carried with the delayed strobe,
 so the history read never depends on how many samples arrived meanwhile.
 
-A frame whose start falls fewer than 4 edges after the previous frame's
-start is not run and is counted in ``FRAME_OVERLAP``. This happens only
+A frame whose start falls fewer than 4 edges after the start of the last
+frame that ran is not run and is counted in ``FRAME_OVERLAP``. This happens only
 when the frame delay changes with samples in flight.
 
 At its start edge a frame also advances both NCO phases, and samples the
@@ -554,8 +554,11 @@ With a smaller R the first updates fit the other source's echo, and the
 residual rises before it decays. Even with this rule, convergence with
 both sources of an antenna active is slow: in the model's shared-residual
 case the residual is still 2.4 to 3.4 times the noise floor after 200
-updates per source (51,200 samples). The
-reset value of ``TRK_R`` suits one active source per antenna.
+updates per source (51,200 samples).
+Every tracker learns from its antenna's residual, whether or not its
+kernel carries echo, so ``TRK_R`` must be set by this rule before the
+tracker is enabled. At the reset value the residual can exceed its
+uncancelled level for thousands of samples.
 
 10.3 Schedule
 -------------
@@ -612,11 +615,11 @@ from the first frame that starts at h ≥ t_i + 64, so it always uses
 cleared coefficients. A frame that starts at edge t_i still sees the
 tracker's requests as they stood before the command, so a commit that it
 carries is still written and the clear follows in the next frame. After an
-initialization the source order restarts at source 0. A command at the
-edge that brings a snapshot's residual counts that snapshot as abandoned
-and cancels its update. ``RECURSION_CYCLES`` is written at the update's
-start edge plus the recursion length. Reset clears it, and an
-initialization leaves it unchanged.
+initialization the source order restarts at source 0. A snapshot or
+update that a command cancels is not counted in ``SNAP_ABANDONED``.
+``RECURSION_CYCLES`` is written at the update's start edge plus the
+recursion length. An update cancelled before that edge does not write it.
+Reset clears it, and an initialization leaves it unchanged.
 
 11 Scan
 =======
@@ -628,7 +631,8 @@ chains invert, because SDFH has only an inverted output. The SRAMs are
 outside the chains. Every clock gate takes ``scan_en`` as its test
 enable. Shift runs at 100 MHz in mode ``shift``, and capture at speed is
 timed in mode ``func``. In the RTL, ``scan_out`` is tied low, and the
-chains are stitched after placement.
+chains are stitched after placement. A reset must follow mode shift
+before function.
 
 12 Budgets
 ==========
