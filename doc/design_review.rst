@@ -46,14 +46,15 @@ Section numbers in the Fix column are those of the specification.
      - Cuts are placed by delay. Operand select, fill mask and Booth
        recoding share the SRAM read cycle, estimates hold by enable, and
        the kernels' sum shares the subtract cycle (12.2).
-     - ``scripts/check_balance.py`` on run 9's final database with its
-       SPEF: spread 120.4 ps against 133 ps, from ``square 1`` at
-       135.7 ps to ``subtract`` at 15.3 ps. Not covered: placed timing,
-       where run 9's placement still spreads 190.4 ps (``square 1`` at
-       185.7 ps, ``subtract`` at −4.7 ps), since the carry-save stages
-       keep their slack until the ECO stage's power recovery. The
-       ``history read`` figure rests on the SRAMs' typical-only timing
-       views and is an estimate
+     - ``scripts/check_balance.py`` with propagated clocks on release
+       2.0's final database with its SPEF (run 20): spread 92.1 ps
+       against 133 ps, from ``cross product 1`` at 95.3 ps to ``filter
+       1`` at 3.2 ps. Not covered: placed timing, where the same check
+       reads 162.6 ps after the tree and 137.7 ps after global route on
+       the placement estimate, since the carry-save stages keep their
+       slack until the ECO stage's power recovery. The ``history read``
+       figure rests on the SRAMs' typical-only timing views and is an
+       estimate
    * - R3
      - The regressor delay lines had no reset, so after a reset in
        traffic the first snapshot mixes new and old samples, and the

@@ -93,7 +93,7 @@ the same edges, each corner with its own read of the SPEF::
 
 The other steps printed ``5316 pipeline registers, most loads 24, 0 over
 24`` on the synthesized and the routed netlist, ``10 stages, spread
-104.5 ps, limit 133 ps``, ``SLVT share 2.7 % of 75604 cells``, the
+104.5 ps, limit 133 ps`` (ideal clocks, see below), ``SLVT share 2.7 % of 75604 cells``, the
 floorplan and scan check passing, ``7972 of 7972 scan flops on 8
 chains`` shifted, and ``RESET X CHECK PASS``.
 
@@ -132,11 +132,17 @@ difference.
    Static IR drop                        1.50%              1.82%
    Placed cells                          76,159             75,611
    SLVT share                            2.2%               2.7%
-   Stage balance spread                  119.8 ps           104.5 ps
+   Stage balance spread, ideal clocks    119.8 ps           104.5 ps
    ===================================== ================== ==================
 
 The IR drop rose from 1.50% to 1.82% of the rail, within the 2% limit.
 It was not traced to a cause in this run.
+
+The balance check of this run timed the routed database with ideal
+clocks, so both stage-balance figures leave out the clock skew. With
+propagated clocks, release 2.0's spread is 92.1 ps (run record 020, on
+the rebuilt database of run 20, which repeats this run); release 1.1's
+has not been read that way.
 
 Not done
 ========

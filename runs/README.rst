@@ -58,4 +58,6 @@ not produce the figure.
    19  Release 2.1, routed          routed    −3.1      —          −23.7     —        0     —           019_release_2_1_second
    19  Release 2.1, ECO route       ECO       −2.5      —          −12.5     —        0     —           019_release_2_1_second
    19  Release 2.1, Vt swaps        ECO       +3.2      0          −12.5     —        0     —           019_release_2_1_second
+   20  Release 2.0 rebuilt          sign-off  +3.0      0          +9.2      0        0     —           020_stage_balance
+   20  Stage-skew trial             global    −12.0     −108.7     +6.1      0        —     —           020_stage_balance
    === ============================ ========= ========= ========== ========= ======== ===== =========== ==================

@@ -23,8 +23,13 @@ and FF in both modes. It is the hand-off (`make`, `make views`).** One
 `make signoff` at commit e270a11 from an empty build folder built
 release 2.0, signed it off (`signoff/pimc_2.toml`, 28 checks passing)
 and ran every project script on its database, in 11,389 s (run 16). The
-figures below come from that run. Later commits add release 2.1 (below),
-which is not signed off. `make signoff` now builds release 2.1 and
+figures below come from that run. Run 20 rebuilt release 2.0 the same
+way at commit 546334a, whose stage-balance check times the routed
+design with propagated clocks: its sign-off again gave SIGNOFF PASS
+(27 checks; its work tree had no locked files beside it, and the lock
+check on the same commit passed on its own) and wrote the 20 figures of
+run 16 unchanged, and the stage balance is its figure. Later commits add
+release 2.1 (below), which is not signed off. `make signoff` now builds release 2.1 and
 `make signoff-2.0` release 2.0, whose stages keep their release 2.0 path.
 
 ### Release 2.1 (not signed off)
@@ -134,7 +139,7 @@ beside them in run record 016.
 | Receive input to output | ≤ 4 cycles | 2 | bench |
 | Covariance recursion | ≤ 192 cycles | 112 (three taps) | bench, status word 2 |
 | SLVT share | ≤ 32% of cells | 2.7% of 75,604 cells | run 16, `check_slvt.py` |
-| Stage balance | ≤ 133 ps spread | 104.5 ps | run 16, `check_balance.py` |
+| Stage balance | ≤ 133 ps spread, routed | 92.1 ps with propagated clocks, from cross product 1 at +95.3 ps to filter 1 at +3.2 ps | run 20, `check_balance.py` |
 | Register fanout | ≤ 24 loads | 24 at most, 0 over, on the routed and the synthesized netlist | run 16, `check_fanout.py` |
 | Static IR drop | ≤ 2% per rail | 1.82% at 75.2 mW | run 16, sign-off, ir |
 | Outline | 5:1, at most 22,600 µm² | 336.150 × 67.230 µm (22,599 µm²), 60% utilization routed | run 16, sign-off, placement |
