@@ -191,10 +191,11 @@ and scan check, the scan shift simulation of the eight chains
 (`scripts/scan_shift.py`) and the four-state reset simulation
 (`scripts/reset_x.py`, Icarus).
 
-`.ci/run` in a clean clone of commit fb80fdd with an empty build folder
-and an empty HOME passed its ten steps in 792 s, on 6 threads beside
-other runs (nine steps in 780 s alone at commit e270a11). Later commits
-change no file that CI reads.
+`.ci/run` in a clean clone of commit d348b74 with an empty build folder
+and an empty HOME ran its ten steps in 1,027 s alone. Eight passed; the
+two lock steps failed there because that clone had no locked files
+beside it, and both passed once they were (commit fb80fdd passed all ten
+in 792 s where they were). Later commits change no file that CI reads.
 
 The stages of releases 1.0 and 1.1 build into `build/pimc`, saving a
 database after each stage; a stage reruns when the content of its inputs
