@@ -70,9 +70,8 @@ Sign-off and project checks
 ===========================
 
 The sign-off gave ``SIGNOFF PASS pimc_2: 27 passed``. The lock check
-did not apply, since the work tree had no locked files beside it
-(``there is no ../shared/lock``); run on its own in a checkout of the
-same commit that has them, it passed. The ``--record`` run wrote the 20
+did not apply, since the work tree had no locked files beside it; run
+on its own in a checkout of the same commit that has them, it passed. The ``--record`` run wrote the 20
 figures of ``runs/signoff.csv`` unchanged from run 16 (setup +3.0 ps,
 hold +9.2 ps, 75.23 mW among them). All ten steps passed::
 
