@@ -185,7 +185,7 @@ image:
 # The later stages are pinned to their own cores, so that a long route
 # keeps a steady speed beside other jobs.
 
-$(BUILD)/cts.sum: $(BUILD)/4_place.odb flow/cts.tcl flow/cts_tree.tcl flow/cts_edges.tcl flow/clock_slew.tcl flow/reports.tcl $(LOADER) FORCE
+$(BUILD)/cts.sum: $(BUILD)/4_place.odb flow/cts.tcl flow/names.tcl flow/cts_tree.tcl flow/cts_edges.tcl flow/clock_slew.tcl flow/reports.tcl $(LOADER) FORCE
 	$(stamp)
 
 # Releases 2.0 and 2.1 size and split the nets of their tree one round a
@@ -261,7 +261,7 @@ eco: $(BUILD)/6_4_eco_vt.odb
 # The final stage writes the database and the DEF together, and the GDS is
 # streamed from that DEF.
 
-$(BUILD)/final.sum: $(BUILD)/6_4_eco_vt.odb flow/final.tcl $(LOADER) FORCE
+$(BUILD)/final.sum: $(BUILD)/6_4_eco_vt.odb flow/final.tcl flow/names.tcl $(LOADER) FORCE
 	$(stamp)
 
 $(BUILD)/6_final.odb: $(BUILD)/final.sum

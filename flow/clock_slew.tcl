@@ -165,7 +165,7 @@ proc repair_clock_slew {limit {scope leaf}} {
             set name [string map {/ _ \\ {} [ _ ] _} [$inst getName]]
             insert_buffer -buffer_cell $::clock_gate_buffer -net [get_nets [string map {\\ {}} [$net getName]]] \
                 -location [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]] \
-                -buffer_name clkleaf_$name -net_name clkleaf_$name
+                -buffer_name clkleaf_$name -net_name clkleaf_${name}_net
             puts [format "%s: %.1f ps at %d sinks, leaf buffer added" [$inst getName] $worst $count]
             incr buffered
         } else {

@@ -87,7 +87,7 @@ if {[release_from 2.1]} {
         set name [string map {[ _ ] _} [$port getName]]
         insert_buffer -net [get_nets [[$port getNet] getName]] -buffer_cell BUFx2_ASAP7_75t_R \
             -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-            -buffer_name input_$name -net_name input_$name
+            -buffer_name input_$name -net_name input_${name}_net
         puts "input buffer on [$port getName]"
     }
 }
@@ -112,6 +112,8 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+source flow/names.tcl
+check_unique_names
 write_db $build/5_cts.odb
 
 # ---------------------------------------------------------------------------

@@ -12,6 +12,8 @@ load_stage $build/6_4_eco_vt.odb
 # Both are written before extraction, which drops the router's patches.
 
 global_connect
+source flow/names.tcl
+check_unique_names
 write_db  $build/6_final.odb
 write_def $build/6_final.def
 
