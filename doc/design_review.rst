@@ -385,7 +385,10 @@ the state at the commit that the README names.
        (specification, section 13.2).
      - ``scripts/clock_power.tcl`` in ``make signoff``; the sign-off's
        power check with the goals of ``signoff/pimc_2_1.toml`` (clock
-       network at most 8.5 mW, block at most 67.0 mW). Open: run 18 read 5.64 mW and 63.6 mW at sign-off but failed port skew and port buffers, and run 19 stopped on hold at FF.
+       network at most 8.5 mW, block at most 67.0 mW). Run 21 signed
+       release 2.1 off with both goals met: 5.66 mW and 63.56 mW at TT
+       with the workload activity. Release 2.0, without the fix, stays
+       the hand-off.
    * - P2
      - The static IR drop rose from 1.50% to 1.82% at the same power and
        grid. Three strong clock buffers of release 2.0 stand on the first
@@ -396,5 +399,5 @@ the state at the commit that the README names.
      - minor
      - None in the flow. Release 2.1 removes the BUFx24 that stood
        there; the stubs beside the SRAMs remain.
-     - The sign-off's IR check at 2% per rail. Run 18 read 1.47%, not
-       signed off; release 2.0 passes at 1.82%.
+     - The sign-off's IR check at 2% per rail. Release 2.1 passes at
+       1.47% (run 21); release 2.0 passes at 1.82%.

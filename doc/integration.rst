@@ -567,8 +567,8 @@ to 6.6 mV. Within 10 µm of the point the power differed by less than 4%
 between the releases, so the rise came from where those buffers stood,
 not from the power around them (``scripts/ir_worst.py`` on each
 release's sign-off output). The same one-sided stubs end every row
-beside an SRAM. The first build of release 2.1, whose tree has no BUFx24
-behind the gates, read 1.47% (run 18, not signed off).
+beside an SRAM. Release 2.1, whose tree has no BUFx24 behind the gates,
+reads 1.47% on VDD and 1.46% on VSS (run 21, signed off).
 
 10 Scan
 =======

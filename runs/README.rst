@@ -60,4 +60,8 @@ not produce the figure.
    19  Release 2.1, Vt swaps        ECO       +3.2      0          −12.5     —        0     —           019_release_2_1_second
    20  Release 2.0 rebuilt          sign-off  +3.0      0          +9.2      0        0     —           020_stage_balance
    20  Stage-skew trial             global    −12.0     −108.7     +6.1      0        —     —           020_stage_balance
+   21  Release 2.1, global route    global    −8.7      −45.1      +5.2      0        —     —           021_release_2_1_signed
+   21  Release 2.1, routed          routed    +7.0      0          +3.2      —        0     —           021_release_2_1_signed
+   21  Release 2.1, ECO route       ECO       −7.5      —          +7.3      —        0     —           021_release_2_1_signed
+   21  Release 2.1, Vt swaps        sign-off  +3.2      0          +1.7      0        0     11,792      021_release_2_1_signed
    === ============================ ========= ========= ========== ========= ======== ===== =========== ==================

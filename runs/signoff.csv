@@ -39,6 +39,26 @@ pimc_2,setup_slack_ns,0.003005
 pimc_2,synth_cells,65202
 pimc_2,timed_endpoints,33162
 pimc_2,wire_length_um,384085
+pimc_2_1,bench_antenna_msps,281.21
+pimc_2_1,bench_cycles,6967
+pimc_2_1,bench_latency_history_a0,13
+pimc_2_1,bench_latency_history_a1,11
+pimc_2_1,bench_latency_rx,2
+pimc_2_1,bench_recursion_cycles,112
+pimc_2_1,bench_sustain_start_ns,94.2
+pimc_2_1,bench_sustain_stop_ns,6139.4
+pimc_2_1,cell_area_um2,9951.7
+pimc_2_1,core_area_um2,20875.4
+pimc_2_1,die_area_um2,22599.4
+pimc_2_1,excepted_endpoints,0
+pimc_2_1,exceptions,2
+pimc_2_1,hold_slack_ns,0.00169
+pimc_2_1,period_ns,0.889
+pimc_2_1,power_mw,63.5558
+pimc_2_1,setup_slack_ns,0.003152
+pimc_2_1,synth_cells,65202
+pimc_2_1,timed_endpoints,33162
+pimc_2_1,wire_length_um,377086
 pimc_eco,bench_antenna_msps,281.21
 pimc_eco,bench_cycles,6967
 pimc_eco,bench_latency_history_a0,13

@@ -28,11 +28,12 @@ way at commit 546334a, whose stage-balance check times the routed
 design with propagated clocks: its sign-off again gave SIGNOFF PASS
 (27 checks; its work tree had no locked files beside it, and the lock
 check on the same commit passed on its own) and wrote the 20 figures of
-run 16 unchanged, and the stage balance is its figure. Later commits add
-release 2.1 (below), which is not signed off. `make signoff` now builds release 2.1 and
-`make signoff-2.0` release 2.0, whose stages keep their release 2.0 path.
+run 16 unchanged, and the stage balance is its figure. Release 2.1
+(below) is signed off too, in run 21, but is not the hand-off.
+`make signoff` builds release 2.1 and `make signoff-2.0` release 2.0,
+whose stages keep their release 2.0 path.
 
-### Release 2.1 (not signed off)
+### Release 2.1 (signed off, not the hand-off)
 
 Release 2.1 recovers clock-network power on the release 2.0 netlist,
 outline, SRAM placement, grid and pins. Release 2.0 spends 12.6 of its
@@ -42,26 +43,38 @@ Release 2.1 builds no tree behind the gates: each gate drives its
 registers through one buffer sized by the edge rounds, the builder's
 dummy loads are left out, and its delay buffers are taken out while the
 ungated registers arrive later than the gated ones (specification,
-section 13.2). `signoff/pimc_2_1.toml` carries the two power targets as
-goals (clock network at most 8.5 mW, block at most 67.0 mW).
+section 13.2). The tree's repair step puts a BUFx2 at the centre of the
+loads of every input that reaches logic, and the tree and final stages
+stop if a net carries an instance's name (`flow/names.tcl`).
+`signoff/pimc_2_1.toml` carries the two power targets as goals (clock
+network at most 8.5 mW, block at most 67.0 mW).
 
-Two builds have run, and neither is signed off:
+**Run 21: SIGNOFF PASS pimc_2_1, 28 checks, every project step
+passing.** One `make signoff` in the work tree of commit cefc917 from an
+empty build folder built release 2.1, signed it off with `--record` and
+ran the eleven project steps, in 10,145 s on 8 pinned threads. The
+release run against that record (`make release-2.1` on the same
+databases) gave SIGNOFF PASS, 29 checks with the record. Figures of run
+21, sign-off unless named (run record 021):
 
-| Run | Commit | Result | Clock / total power | Setup / hold |
-|---|---|---|---|---|
-| 18 | 629087d | SIGNOFF FAIL: port-register skew 46.9 ps (limit 44.45 ps), 3 inputs without a buffer; 26 checks passing, the power goals among them | 5.64 / 63.58 mW | +3.4 / +6.9 ps |
-| 19 | 137abb0 | stopped in the ECO stage's judgement: hold −12.5 ps at FF on `tx_data[64]` and `[65]`; no sign-off | — | +3.2 / −12.5 ps |
+| Figure | Release 2.1 (run 21) | Release 2.0 (run 16) |
+|---|---|---|
+| Setup, func SS | +3.2 ps | +3.0 ps |
+| Hold, worst | +1.7 ps at FF (`tx_data[14]`) | +9.2 ps at FF |
+| Port register skew, SS | 29.4 ps (limit 44.45 ps) | 14.9 ps |
+| Clock network power, TT, workload | 5.66 mW (goal ≤ 8.5 mW) | 17.04 mW |
+| Block power, TT, workload | 63.56 mW (goal ≤ 67.0 mW) | 75.23 mW |
+| Static IR drop, VDD / VSS | 1.47% / 1.46% | 1.82% |
+| Clock slew at every pin of the tree, SS / TT / FF | 54.5 / 42.9 / 40.4 ps, 0 of 9,032 over (`clock_slews.tcl`) | 51.4 / 46.2 / 44.0 ps |
+| Stage balance, propagated clocks | 105.0 ps (limit 133 ps, `check_balance.py`) | 92.1 ps (run 20) |
+| SLVT share | 2.3% of 72,102 cells | 2.7% of 75,604 cells |
 
-Run 18 took every delay buffer out, which put the ungated port
-registers 44 ps early, and no flow step buffered the inputs. Run 19 kept
-one delay buffer and buffered every input, and its port skew stayed
-within 27.6 ps, but two input paths that the estimate read at +38.2 ps
-of hold read −23.7 ps once routed: their new input buffers stood beside
-the pins and drove 133 µm to their registers (run records 018 and 019).
-The input buffers now go beside their loads (commit 8f8b4cb). That
-change has been run through the tree's repair step on a trial only, and
-the next build of release 2.1 starts with it. Release 2.0 stays the
-hand-off.
+Runs 18 and 19 did not sign off: run 18 missed port-register skew
+(46.9 ps) and left three inputs without a buffer, and run 19 stopped on
+hold at FF (−12.5 ps) where the input buffers stood beside the pins
+(run records 018 and 019). Release 2.0 stays the hand-off: `NEWEST` is
+2.0, and no view, pin table or layout picture of release 2.1 has been
+written.
 
 ### Release 2.0
 
@@ -222,8 +235,11 @@ clock-path limit (`constraints/clock_tree.sdc`), and the ECO stage's edge
 repair covers the whole tree.
 
 `make signoff` builds release 2.1 in `build/pimc21` from the committed
-files, runs its sign-off (`signoff/pimc_2_1.toml`), the clock-power
-report by role (`scripts/clock_power.tcl`) and the checks listed below.
+files, runs its sign-off (`signoff/pimc_2_1.toml`, recorded in
+`runs/signoff.csv`), the clock-power report by role
+(`scripts/clock_power.tcl`) and the checks listed below: 10,145 s in
+run 21, of which 2,286 s were the detailed route, 2,976 s the ECO stage
+and 2,030 s the sign-off and checks.
 `make signoff-2.0` does the same for release 2.0 in `build/pimc2`: it
 runs its sign-off (`signoff/pimc_2.toml`, recorded in `runs/signoff.csv`) and then
 the project's clock-slew report against 60 ps at every pin of the tree at
@@ -243,9 +259,9 @@ committed records without writing them (`make release-1.0`,
 scripts of commit 629087d its tree stage and edge rounds wrote a
 `5_1_tree.odb` equal to run 16's in every cell, place and connection;
 later commits keep release 2.0's path behind release checks, and the
-later stages were not rerun. Release 2.1 has no record yet, so
-`make release-2.1`, and with it `make release`, fails until it is signed
-off. `make
+later stages were not rerun. Release 2.1's record in
+`runs/signoff.csv` comes from run 21, and `make release-2.1` on run 21's
+databases passed against it; `make release` was not run as a whole. `make
 clock-power` and `make clock-wires` give the clock network's power at
 TT and its routed wire by role for a release's final database, after
 its sign-off has written the workload activity (for release 2.0:
