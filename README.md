@@ -204,11 +204,10 @@ and scan check, the scan shift simulation of the eight chains
 (`scripts/scan_shift.py`) and the four-state reset simulation
 (`scripts/reset_x.py`, Icarus).
 
-`.ci/run` in a clean clone of commit d348b74 with an empty build folder
-and an empty HOME ran its ten steps in 1,027 s alone. Eight passed; the
-two lock steps failed there because that clone had no locked files
-beside it, and both passed once they were (commit fb80fdd passed all ten
-in 792 s where they were). Later commits change no file that CI reads.
+`.ci/run` in a clean clone of commit 25cbb07 with an empty build folder
+and an empty HOME, with the locked files beside the clone, ran its ten
+steps in 1,018 s alone, all passing. The two lock steps fail in a clone
+that has no locked files beside it.
 
 The stages of releases 1.0 and 1.1 build into `build/pimc`, saving a
 database after each stage; a stage reruns when the content of its inputs
